@@ -1,0 +1,107 @@
+=============
+Design review
+=============
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by passes that had no part in writing
+it, and the table below gives each finding's failing case, its severity, the fix
+made in the plan and the test or run that covers it.
+
+====  ==================================================  ========  ============================================  ====================================
+Row   Failing case                                        Severity  Fix                                           Covered by
+====  ==================================================  ========  ============================================  ====================================
+R1    Lane bypass missed distance 2. Update A to a bin    serious   U1 compares against U2 and a U3 register      bench run test=bypass_distance,
+      writes the RF at the same edge at which update C,             that keeps the last written state, also       model/lane_pipeline.m
+      two cycles later, reads that row. The RF returns              across stalls. The RF model returns the old
+      the old row, so C overwrites A's state and a                  row on a same-edge read and write.
+      reference and its chunk are lost.
+
+R2    A watermark flush of the allocating bin freed       serious   The new reference is never the victim. A bin  bench run test=watermark,
+      nothing. Below the watermark every append to an               of 8k references emits those and starts its   model/messages.m
+      empty bin allocated, was emitted alone and                    next generation with the new one, otherwise
+      returned only its own chunk, so the east port                 the lane emits its largest bin through an
+      carried one reference per beat.                               inserted slot.
+
+R3    Next-frame beats left before the end-of-frame       serious   Each slice ends its drain with a marker. The  bench run test=frame_order
+      beat. Slice 0 drains 10 beats while slice 7 drains            merge holds every marked slice until all
+      750, then slice 0 caps a bin of the next frame and            eight markers arrive, then sends the
+      its beats pass the merge among slice 7's drain.               end-of-frame beat and releases them.
+
+R4    The live-tracker fold reported a release above a    serious   A separate fold counter and a floor register  bench run test=release_fold,
+      live reference. A reference at 0x000105 stays in a            hold the oldest folded epoch, and a retire    model/messages.m
+      bin, its epoch folds into the next entry at                   below the ring's base decrements the fold
+      0x001100, the slice reports 0x000200, and the                 counter.
+      later retire decrements the wrong entry.
+
+R5    Nothing bounded the live window. A bin below its    serious   A RELEASE_SPAN register starts the frame-end  bench run test=release_span
+      cap can hold a reference for 2^23 primitives and              walk without a marker in a slice whose
+      flip the wrap-aware compare, and a full primitive             report lags by that span.
+      buffer then deadlocks against it.
+
+R6    Release had a gap at the hand-off from top to       serious   The top keeps each primitive in its minimum   bench run test=release_fold,
+      slice. A primitive leaves the top's set at t+1 but            until the reports are known to include it,    model/messages.m
+      appears in a slice's report only at t+3, so                   and the slice does the same up to the
+      release can pass it.                                          tracker increment (REL_LAG).
+
+R7    A core reset did not clear the bin-state RFs. A     serious   Each lane writes the empty state into all     bench run test=core_reset,
+      row can read count 13 with a stale chain, so the              128 rows after reset and each slice raises    gate-level bench runs from random
+      first append pairs a stale staged reference and               init-done. prim_ready stays low and core      starts
+      writes into an unallocated chunk. Rows 125 to 127             registers answer ERROR until all eight are
+      were never written, and slices leave reset after              set.
+      the top.
+
+R8    Clock gates stopped the synchronous reset. An       serious   The clock-gate wrapper ORs its domain's       bench run test=core_reset,
+      input FIFO's gate is shut during reset, its                   reset into the enable.                        four-state reset simulation
+      pointers keep stale entries and the top's credits
+      overrun it, and a stale write-queue entry later
+      lands in a reallocated chunk.
+
+R9    release_seq had no safe value after a core reset    serious   release_seq and the expected sequence number  bench run test=core_reset
+      alone. Any constant reads as newer than half of               hold through a core reset and are loaded
+      the sequence space, so the primitive buffer would             from the first primitive after it.
+      free entries not yet sent.
+
+R10   The prim_rate_pct workload could not pass the east  serious   The workload is one- and two-tile primitives  bench run test=workload
+      port. Primitives of 2x2 local tiles in every slice            with at most three references per primitive
+      carry 32 references against four per cycle out, so            on average and CAP a multiple of four. The
+      the rate falls to 12.5% once storage fills.                   bound 4 / R is stated.
+
+R11   Three lanes cannot be built. 500 tiles over three   serious   LANES is 2 or 4, and with 2 each lane owns    slice placement run (synthesis
+      lanes need 167 rows per lane against 128, and four            two RFs.                                      counts at LANES = 4 and 2)
+      RFs cannot give three lanes private ports.
+
+R12   The top's 260 ps clock share did not reach the      serious   Top 320 ps, slice 260 ps, 580 ps in all, on   top floorplan run
+      farthest slice. About 618 um from the west port               an M6 trunk with a non-default rule and the
+      takes 244 ps on M6 at SS and about 300 ps on M4 or            slice clock pin at the centre of its port
+      M5, plus the port driver.                                     edge.
+
+M1    CAP at its ends. An equality compare never caps at  minor     The compare is count >= CAP after the         bench run test=cap_limits
+      CAP 0, at 1024 or more, or after CAP is written               append, with CAP held to 1 to 1023.
+      below a bin's count, so the count wraps and chunks
+      are lost.
+
+M2    Simultaneous grants passed the watermark. With 3    minor     The check is free count below WATERMARK +     model/messages.m,
+      free chunks, WATERMARK 1 and three lanes                      LANES, with prefetched chunks counted as      bench run test=watermark
+      allocating, each lane sees 2 and the list empties             free.
+      with no flush pending.
+
+M3    The configuration handshake broke under a reset of  minor     Each side waits for the other's synchronized  bench run test=fabric_reset,
+      one domain. A fabric reset during a write left the            reset status, and after a core reset the      bench run test=core_reset
+      core's acknowledge high, and the next write                   whole configuration is sent again.
+      completed early.
+
+M4    Bank queues that accept one write per cycle cap     minor     Each lane queues up to three row writes, and  bench run test=append_burst
+      appends at about 67%, since chunks allocated                  each bank takes one write per cycle from the
+      together send two or four writes to one bank in a             lane queue heads, full queues first, so
+      cycle.                                                        bursts to one bank wait in the lanes.
+
+M5    Input FIFOs sized by the credit loop take 2,000 to  minor     Both are in the cell budget of the            utilization script, slice placement
+      3,000 flops a slice, and SRAM input hold may take             specification, and utilization is measured    run
+      thousands of buffers, so 53% may not hold.                    on the final database.
+
+M6    A 30 um spine is about 82% full, and the top's      minor     The spine is about 40 um, and bumps are       top floorplan run, signoff ir
+      1.9% IR share holds only if bumps are modelled by             pad-area sources on the M9 straps.
+      their pad area.
+====  ==================================================  ========  ============================================  ====================================
