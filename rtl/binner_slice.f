@@ -1,0 +1,18 @@
+# ---------------------------------------------------------------------------
+# binner_slice.f  Slice source list in compile order
+# ---------------------------------------------------------------------------
+rtl/clock_gate.sv
+rtl/sram_256x64.sv
+rtl/sram_256x32.sv
+rtl/rf_128x64.sv
+rtl/bank_queue.sv
+rtl/slice_in.sv
+rtl/coverage.sv
+rtl/update_lane.sv
+rtl/chunk_alloc.sv
+rtl/flush_engine.sv
+rtl/live_tracker.sv
+rtl/binner_slice.sv
+rtl/macros/fakeram_256x64.sv
+rtl/macros/fakeregfile_128x64.sv
+rtl/macros/fakeram7_256x32.sv
