@@ -1,0 +1,57 @@
+# ---------------------------------------------------------------------------
+# binner_slice.toml  Slice sign-off configuration
+# ---------------------------------------------------------------------------
+include = "signoff/binner_slice.limits.toml"
+design  = "designs/binner_slice.json"
+
+[files]
+synth = "build/binner_slice/synth.v"
+odb   = "build/binner_slice/final.odb"
+gds   = "build/binner_slice/final.gds"
+
+# ---------------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/binner_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/binner_slice.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# Every slice port is registered, so the slice keeps 250 ps of the
+# functional cycle and the spine the other 1,000 ps, in both modes.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the four chains stitched after synthesis"
