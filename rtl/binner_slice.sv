@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module binner_slice #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst,
@@ -43,14 +43,18 @@ module binner_slice #(
   // Edge registers
   // ===========================================================================
 
-  logic        rst;
-  logic        retire;
-  logic [9:0]  cap_limit;
-  logic [8:0]  watermark;
-  logic [22:0] release_span;
+  logic         rst;
+  logic [2:0]   slice_index;
+  logic         retire;
+  logic [9:0]   cap_setting;
+  logic [8:0]   watermark_setting;
+  logic [9:0]   cap_limit;
+  logic [8:0]   watermark;
+  logic [22:0]  release_span;
 
   always_ff @(posedge core_clk) begin
-    rst <= core_rst;
+    rst         <= core_rst;
+    slice_index <= slice_id;
   end
 
   always_ff @(posedge core_clk) begin
@@ -61,16 +65,28 @@ module binner_slice #(
     end
   end
 
+  // Configuration is registered at the edge and decoded a cycle later, which
+  // keeps the CAP decrement off the port paths
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      cap_setting       <= 10'd256;
+      watermark_setting <= 9'd16;
+      release_span      <= 23'h10_0000;
+    end else begin
+      cap_setting       <= cfg_cap;
+      watermark_setting <= cfg_watermark;
+      release_span      <= cfg_release_span;
+    end
+  end
+
   // A cap hit is count + 1 >= CAP, compared as count >= CAP - 1, and CAP 0 acts as 1
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      cap_limit    <= 10'd255;
-      watermark    <= 9'd16;
-      release_span <= 23'h10_0000;
+      cap_limit <= 10'd255;
+      watermark <= 9'd16;
     end else begin
-      cap_limit    <= (cfg_cap == '0) ? '0 : cfg_cap - 1'b1;
-      watermark    <= (cfg_watermark == '0) ? 9'd1 : cfg_watermark;
-      release_span <= cfg_release_span;
+      cap_limit <= (cap_setting == '0) ? '0 : cap_setting - 1'b1;
+      watermark <= (watermark_setting == '0) ? 9'd1 : watermark_setting;
     end
   end
 
@@ -136,7 +152,7 @@ module binner_slice #(
     .clk           (core_clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .slice_id      (slice_id),
+    .slice_id      (slice_index),
     .word_valid    (head_valid),
     .word          (head_data),
     .word_pop      (head_pop),
@@ -205,7 +221,7 @@ module binner_slice #(
       .clk           (core_clk),
       .rst           (rst),
       .scan_en       (scan_en),
-      .slice_id      (slice_id),
+      .slice_id      (slice_index),
       .cap_limit     (cap_limit),
       .op_valid      (op_valid[lane]),
       .op_walk       (op_walk),
@@ -355,6 +371,7 @@ module binner_slice #(
   // ===========================================================================
 
   logic flush_idle;
+  logic beat_sent;
 
   flush_engine #(
     .LANES (LANES)
@@ -390,12 +407,22 @@ module binner_slice #(
     .fl_data           (fl_data),
     .fl_ready          (fl_ready),
     .retire            (retire),
+    .beat_sent         (beat_sent),
     .idle              (flush_idle)
   );
 
   // ===========================================================================
   // Live tracker
   // ===========================================================================
+
+  // The flush engine registers the transfer, so that fl_ready reaches only the
+  // output stage. Its references are taken from the output register a cycle
+  // late, which is safe because a retire never comes within two cycles of a send.
+  logic [127:0] beat_refs;
+
+  always_ff @(posedge core_clk) begin
+    beat_refs <= fl_data[127:0];
+  end
 
   live_tracker u_live_tracker (
     .clk                    (core_clk),
@@ -414,8 +441,8 @@ module binner_slice #(
     .input_pending_seq      (input_pending_seq),
     .newest_valid           (newest_valid),
     .newest_seq             (newest_seq),
-    .beat_sent              (fl_valid & fl_ready),
-    .beat_refs              (fl_data[127:0]),
+    .beat_sent              (beat_sent),
+    .beat_refs              (beat_refs),
     .retire                 (retire),
     .walk_request           (walk_request),
     .walk_accept            (walk_accept),

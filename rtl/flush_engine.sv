@@ -46,13 +46,14 @@ module flush_engine #(
   output logic [143:0]           fl_data,
   input  logic                   fl_ready,
   input  logic                   retire,
+  output logic                   beat_sent,
 
   output logic                   idle
 );
 
   localparam int DESC_BITS     = 1 + 12 + 4 + 9 + 9 + 10 + 8 + 32;
   localparam int LANE_BITS     = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int OUT_DEPTH     = 3;
+  localparam int SIDE_DEPTH    = 2;
   localparam int BEATS_ALLOWED = 16;
 
   // ===========================================================================
@@ -154,13 +155,10 @@ module flush_engine #(
 
   logic        f2_valid;
   logic [4:0]  beats_out;
-  logic [1:0]  out_count;
 
   assign walk_rows = {1'b0, walk_count[9:1]};
   assign row_even  = 10'({walk_beat, 1'b0});
 
-  // Room for the beat in the output buffer
-  assign output_space = 3'(out_count) + 3'(f2_valid) < 3'(OUT_DEPTH);
   assign splice_free  = ~splice_valid | splice_accept;
   assign beat_final   = walk_beat == walk_last_beat;
   assign beat_start   = walk_active & output_space & (~beat_final | splice_free) & rows_ready
@@ -363,30 +361,37 @@ module flush_engine #(
   // Output register and two-entry side buffer
   // ===========================================================================
 
-  logic              head_valid;
-  logic              out_pop;
-  logic              head_free;
+  // fl_ready reaches only fl_valid, the output register's gate and the
+  // transfer flop. The side buffer and the retire window follow the registered
+  // transfer one cycle later, and the terms below correct for that lag.
+  logic              offered;
+  logic              valid_before;
+  logic              loaded;
   logic              side_read;
   logic              side_write;
+  logic [1:0]        side_pending;
   logic [1:0]        side_count;
+  logic              side_index;
   logic [1:0][143:0] side_entry;
-  logic              head_from_side;
-  logic              head_from_beat;
-  logic              head_valid_next;
-  logic              side_push;
-  logic [4:0]        beats_out_next;
+  logic              waiting;
+  logic              offer_ready;
+  logic [5:0]        window_count;
+  logic              window_open;
+  logic              data_clk;
 
-  assign out_count       = 2'(head_valid) + side_count;
-  assign out_pop         = fl_valid & fl_ready;
-  assign head_free       = ~head_valid | out_pop;
-  assign head_from_side  = head_free & (side_count != '0);
-  assign head_from_beat  = head_free & (side_count == '0) & f2_valid;
-  assign head_valid_next = ~head_free | (side_count != '0) | f2_valid;
-  assign side_push       = f2_valid & ~head_from_beat;
-  assign beats_out_next  = beats_out + 5'(out_pop) - 5'(retire);
+  assign side_count   = side_pending - 2'(loaded);
+  assign side_index   = side_read ^ loaded;
+  assign waiting      = side_count != '0;
+  assign window_count = 6'(beats_out) + 6'(beat_sent) + 6'(fl_valid) - 6'(retire);
+  assign window_open  = window_count < 6'(BEATS_ALLOWED);
+  assign offer_ready  = (waiting | f2_valid) & window_open;
+  assign loaded       = (~valid_before | beat_sent) & offered;
 
-  // A beat is copied into the free side entry even when it goes straight to the port
-  for (genvar index = 0; index < 2; index++) begin : g_side
+  // Room behind the output register, counting the beat in F2
+  assign output_space = 2'(side_count) + 2'(f2_valid) < 2'(SIDE_DEPTH);
+
+  // Every beat is written into the side buffer, also when it goes straight to the port
+  for (genvar index = 0; index < SIDE_DEPTH; index++) begin : g_side
     logic         entry_clk;
     logic [143:0] stored_beat;
 
@@ -408,25 +413,43 @@ module flush_engine #(
   // A beat is offered only inside the retire window, and stays offered until taken
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      fl_valid   <= 1'b0;
-      beats_out  <= '0;
-      side_read  <= 1'b0;
-      side_write <= 1'b0;
-      side_count <= '0;
-      fl_data    <= '0;
+      fl_valid     <= 1'b0;
+      offered      <= 1'b0;
+      valid_before <= 1'b0;
+      beat_sent    <= 1'b0;
+      beats_out    <= '0;
+      side_read    <= 1'b0;
+      side_write   <= 1'b0;
+      side_pending <= '0;
     end else begin
-      head_valid <= head_valid_next;
-      fl_valid   <= head_valid_next & (beats_out_next < 5'(BEATS_ALLOWED));
-      beats_out  <= beats_out_next;
-      side_read  <= side_read ^ head_from_side;
-      side_write <= side_write ^ side_push;
-      side_count <= side_count + 2'(side_push) - 2'(head_from_side);
-      if (head_from_side) begin
-        fl_data <= side_entry[side_read];
-      end else if (head_from_beat) begin
-        fl_data <= beat;
-      end
+      fl_valid     <= offer_ready | (fl_valid & ~fl_ready);
+      offered      <= offer_ready;
+      valid_before <= fl_valid;
+      beat_sent    <= fl_valid & fl_ready;
+      beats_out    <= beats_out + 5'(beat_sent) - 5'(retire);
+      side_read    <= side_index;
+      side_write   <= side_write ^ f2_valid;
+      side_pending <= side_count + 2'(f2_valid);
+    end
+  end
+
+  // The register also loads when nothing is offered, because fl_valid then
+  // falls and its content is free
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (~fl_valid | fl_ready),
+    .test_enable (scan_en),
+    .clear       (rst),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
+      fl_data <= '0;
+    end else if (waiting) begin
+      fl_data <= side_entry[side_index];
+    end else begin
+      fl_data <= beat;
     end
   end
 
@@ -434,7 +457,7 @@ module flush_engine #(
     if (rst) begin
       idle <= 1'b0;
     end else begin
-      idle <= ~(|fifo_valid) & ~walk_active & ~f2_valid & ~head_valid & (side_count == '0) & ~splice_valid;
+      idle <= ~(|fifo_valid) & ~walk_active & ~f2_valid & ~fl_valid & ~waiting & ~splice_valid;
     end
   end
 

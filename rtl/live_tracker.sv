@@ -229,16 +229,18 @@ module live_tracker (
       end else if (advance) begin
         base <= base + 1'b1;
       end
+      // One signed step per slot
       for (int slot = 0; slot < EPOCHS; slot++) begin
-        logic [COUNT_BITS-1:0] value;
-        value = live[slot] - COUNT_BITS'(retire_slot[slot]);
-        if (advance && 4'(slot) == base[3:0]) begin
-          value = '0;
-        end
+        logic [3:0] delta;
+        delta = -4'(retire_slot[slot]);
         if (count_any && !count_into_fold && 4'(slot) == count_epoch[3:0]) begin
-          value = value + COUNT_BITS'(count_add);
+          delta = 4'(count_add) - 4'(retire_slot[slot]);
         end
-        live[slot] <= value;
+        if (advance && 4'(slot) == base[3:0]) begin
+          live[slot] <= '0;
+        end else begin
+          live[slot] <= live[slot] + {{(COUNT_BITS-4){delta[3]}}, delta};
+        end
       end
     end
   end

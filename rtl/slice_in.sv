@@ -53,26 +53,38 @@ module slice_in (
   // FIFO
   // ===========================================================================
 
-  logic [FIFO_DEPTH-1:0][255:0] entry;
-  logic [3:0]                    write_pointer;
-  logic [3:0]                    read_pointer;
-  logic [3:0]                    count;
+  // Reserved bits and pixel bits below the tile size are not stored
+  localparam int KEPT_BITS = 227;
+
+  logic [KEPT_BITS-1:0] kept;
+  logic [KEPT_BITS-1:0] head_kept;
+  logic                 unused_word_bits;
+
+  assign kept = {word[247:80], word[79:73], word[67:61], word[55:49], word[43:37], word[30:0]};
+
+  assign unused_word_bits = ^{word[255:248], word[72:68], word[60:56], word[48:44], word[36:31]};
+
+  // Pointers are one-hot, so that the head is read through an AND-OR tree
+  logic [FIFO_DEPTH-1:0]                write_select;
+  logic [FIFO_DEPTH-1:0]                read_select;
+  logic [FIFO_DEPTH-1:0][KEPT_BITS-1:0] entry;
+  logic [3:0]                           count;
 
   // One clock gate for each entry, so an entry loads without a hold path
   for (genvar index = 0; index < FIFO_DEPTH; index++) begin : g_entry
-    logic         entry_clk;
-    logic [255:0] stored;
+    logic                 entry_clk;
+    logic [KEPT_BITS-1:0] stored;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (word_valid & (write_pointer == 4'(index))),
+      .enable      (word_valid & write_select[index]),
       .test_enable (scan_en),
       .clear       (rst),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= word;
+      stored <= kept;
     end
 
     assign entry[index] = stored;
@@ -80,24 +92,32 @@ module slice_in (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-      bc_credit     <= 1'b0;
+      write_select <= FIFO_DEPTH'(1);
+      read_select  <= FIFO_DEPTH'(1);
+      count        <= '0;
+      bc_credit    <= 1'b0;
     end else begin
       if (word_valid) begin
-        write_pointer <= (write_pointer == 4'(FIFO_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_select <= {write_select[FIFO_DEPTH-2:0], write_select[FIFO_DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 4'(FIFO_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[FIFO_DEPTH-2:0], read_select[FIFO_DEPTH-1]};
       end
       count     <= count + 4'(word_valid) - 4'(pop);
       bc_credit <= pop;
     end
   end
 
+  always_comb begin
+    head_kept = '0;
+    for (int index = 0; index < FIFO_DEPTH; index++) begin
+      head_kept = head_kept | (entry[index] & {KEPT_BITS{read_select[index]}});
+    end
+  end
+
   assign head_valid = count != '0;
-  assign head_data  = entry[read_pointer];
+  assign head_data  = {8'd0, head_kept[226:59], head_kept[58:52], 5'd0, head_kept[51:45], 5'd0,
+                       head_kept[44:38], 5'd0, head_kept[37:31], 6'd0, head_kept[30:0]};
 
   // ===========================================================================
   // Sequence numbers
