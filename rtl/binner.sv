@@ -1,0 +1,417 @@
+// ---------------------------------------------------------------------------
+// binner.sv  Eight-slice primitive binner top level
+// ---------------------------------------------------------------------------
+
+module binner (
+  // West
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         prim_valid,
+  output logic         prim_ready,
+  input  logic [255:0] prim_data,
+
+  // East
+  output logic         flush_valid,
+  input  logic         flush_ready,
+  output logic [143:0] flush_data,
+
+  // South
+  output logic [23:0]  release_seq,
+  input  logic         fabric_clk,
+  input  logic         fabric_rst_n,
+  input  logic         ahb_hsel,
+  input  logic [31:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+  input  logic         scan_en,
+  input  logic [16:0]  scan_in,
+  output logic [16:0]  scan_out
+);
+
+  // Input FIFO depth of every slice, the credit count after a core reset
+  localparam int FIFO_DEPTH = 12;
+
+  // Cycles from a word taken on bc to its inclusion in the slice report
+  localparam int REL_LAG    = 6;
+
+  logic                core_rst;
+  logic                fabric_rst;
+
+  logic                source_valid;
+  logic [255:0]        source_data;
+  logic                source_take;
+  logic                accept;
+  logic [23:0]         accept_seq;
+  logic                newest_valid;
+  logic [23:0]         newest_seq;
+  logic                pending_valid;
+  logic [23:0]         pending_seq;
+  logic                seq_error;
+  logic [23:0]         seq_expected;
+  logic                error_clear;
+  logic                word_pulse;
+  logic                prim_empty;
+
+  logic [3:0]          column_valid;
+  logic [3:0][255:0]   column_data;
+  logic                init_done;
+  logic                slices_idle;
+  logic                broadcast_idle;
+
+  logic                beat_pulse;
+  logic                frame_pulse;
+  logic                merge_empty;
+
+  logic [9:0]          cfg_cap;
+  logic [8:0]          cfg_watermark;
+  logic [22:0]         cfg_release_span;
+  logic                cfg_loaded;
+  logic                idle;
+
+  logic [7:0]          bc_credit;
+  logic [7:0]          fl_valid;
+  logic [7:0]          fl_ready;
+  logic [7:0][143:0]   fl_data;
+  logic [7:0]          fl_retire;
+  logic [7:0]          rel_empty;
+  logic [7:0][23:0]    rel_seq;
+  logic [7:0]          st_init_done;
+  logic [7:0]          st_idle;
+  logic [7:0][3:0]     slice_scan_out;
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  reset_sync u_core_reset (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .rst   (core_rst)
+  );
+
+  reset_sync u_fabric_reset (
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_n),
+    .rst   (fabric_rst)
+  );
+
+  // ===========================================================================
+  // Spine
+  // ===========================================================================
+
+  prim_in u_prim_in (
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .scan_en       (scan_en),
+    .enable        (init_done & cfg_loaded),
+    .prim_valid    (prim_valid),
+    .prim_ready    (prim_ready),
+    .prim_data     (prim_data),
+    .out_valid     (source_valid),
+    .out_data      (source_data),
+    .out_take      (source_take),
+    .accept        (accept),
+    .accept_seq    (accept_seq),
+    .newest_valid  (newest_valid),
+    .newest_seq    (newest_seq),
+    .pending_valid (pending_valid),
+    .pending_seq   (pending_seq),
+    .error_clear   (error_clear),
+    .seq_error     (seq_error),
+    .seq_expected  (seq_expected),
+    .word_pulse    (word_pulse),
+    .empty         (prim_empty)
+  );
+
+  broadcast #(
+    .FIFO_DEPTH (FIFO_DEPTH)
+  ) u_broadcast (
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .scan_en         (scan_en),
+    .src_valid       (source_valid),
+    .src_data        (source_data),
+    .src_take        (source_take),
+    .column_valid    (column_valid),
+    .column_data     (column_data),
+    .bc_credit       (bc_credit),
+    .slice_init_done (st_init_done),
+    .slice_idle      (st_idle),
+    .init_done       (init_done),
+    .slices_idle     (slices_idle),
+    .idle            (broadcast_idle)
+  );
+
+  flush_merge u_flush_merge (
+    .core_clk    (core_clk),
+    .core_rst    (core_rst),
+    .scan_en     (scan_en),
+    .fl_valid    (fl_valid),
+    .fl_ready    (fl_ready),
+    .fl_data     (fl_data),
+    .fl_retire   (fl_retire),
+    .flush_valid (flush_valid),
+    .flush_ready (flush_ready),
+    .flush_data  (flush_data),
+    .beat_pulse  (beat_pulse),
+    .frame_pulse (frame_pulse),
+    .empty       (merge_empty)
+  );
+
+  release_min #(
+    .REL_LAG (REL_LAG)
+  ) u_release_min (
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .accept        (accept),
+    .accept_seq    (accept_seq),
+    .newest_valid  (newest_valid),
+    .newest_seq    (newest_seq),
+    .pending_valid (pending_valid),
+    .pending_seq   (pending_seq),
+    .issue         (source_take),
+    .issue_seq     (source_data[23:0]),
+    .rel_empty     (rel_empty),
+    .rel_seq       (rel_seq),
+    .release_seq   (release_seq)
+  );
+
+  assign idle = prim_empty & broadcast_idle & merge_empty & slices_idle;
+
+  // ===========================================================================
+  // Registers
+  // ===========================================================================
+
+  ahb_regs u_ahb_regs (
+    .fabric_clk       (fabric_clk),
+    .fabric_rst       (fabric_rst),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr[11:2]),
+    .ahb_transfer     (ahb_htrans[1]),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hwdata       (ahb_hwdata[22:0]),
+    .ahb_hready       (ahb_hready),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .init_done        (init_done),
+    .seq_error        (seq_error),
+    .seq_expected     (seq_expected),
+    .idle             (idle),
+    .word_pulse       (word_pulse),
+    .beat_pulse       (beat_pulse),
+    .frame_pulse      (frame_pulse),
+    .cfg_cap          (cfg_cap),
+    .cfg_watermark    (cfg_watermark),
+    .cfg_release_span (cfg_release_span),
+    .cfg_loaded       (cfg_loaded),
+    .error_clear      (error_clear)
+  );
+
+  // ===========================================================================
+  // Slices
+  // ===========================================================================
+
+  // Column k holds slices k and k+4, which both take scan_in[4k+3:4k] until the chains are stitched
+  binner_slice u_slice0 (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .slice_id         (3'd0),
+    .bc_valid         (column_valid[0]),
+    .bc_data          (column_data[0]),
+    .bc_credit        (bc_credit[0]),
+    .fl_valid         (fl_valid[0]),
+    .fl_ready         (fl_ready[0]),
+    .fl_data          (fl_data[0]),
+    .fl_retire        (fl_retire[0]),
+    .rel_empty        (rel_empty[0]),
+    .rel_seq          (rel_seq[0]),
+    .cfg_cap          (cfg_cap),
+    .cfg_watermark    (cfg_watermark),
+    .cfg_release_span (cfg_release_span),
+    .st_init_done     (st_init_done[0]),
+    .st_idle          (st_idle[0]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[3:0]),
+    .scan_out         (slice_scan_out[0])
+  );
+
+  binner_slice u_slice1 (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .slice_id         (3'd1),
+    .bc_valid         (column_valid[1]),
+    .bc_data          (column_data[1]),
+    .bc_credit        (bc_credit[1]),
+    .fl_valid         (fl_valid[1]),
+    .fl_ready         (fl_ready[1]),
+    .fl_data          (fl_data[1]),
+    .fl_retire        (fl_retire[1]),
+    .rel_empty        (rel_empty[1]),
+    .rel_seq          (rel_seq[1]),
+    .cfg_cap          (cfg_cap),
+    .cfg_watermark    (cfg_watermark),
+    .cfg_release_span (cfg_release_span),
+    .st_init_done     (st_init_done[1]),
+    .st_idle          (st_idle[1]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[7:4]),
+    .scan_out         (slice_scan_out[1])
+  );
+
+  binner_slice u_slice2 (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .slice_id         (3'd2),
+    .bc_valid         (column_valid[2]),
+    .bc_data          (column_data[2]),
+    .bc_credit        (bc_credit[2]),
+    .fl_valid         (fl_valid[2]),
+    .fl_ready         (fl_ready[2]),
+    .fl_data          (fl_data[2]),
+    .fl_retire        (fl_retire[2]),
+    .rel_empty        (rel_empty[2]),
+    .rel_seq          (rel_seq[2]),
+    .cfg_cap          (cfg_cap),
+    .cfg_watermark    (cfg_watermark),
+    .cfg_release_span (cfg_release_span),
+    .st_init_done     (st_init_done[2]),
+    .st_idle          (st_idle[2]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[11:8]),
+    .scan_out         (slice_scan_out[2])
+  );
+
+  binner_slice u_slice3 (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .slice_id         (3'd3),
+    .bc_valid         (column_valid[3]),
+    .bc_data          (column_data[3]),
+    .bc_credit        (bc_credit[3]),
+    .fl_valid         (fl_valid[3]),
+    .fl_ready         (fl_ready[3]),
+    .fl_data          (fl_data[3]),
+    .fl_retire        (fl_retire[3]),
+    .rel_empty        (rel_empty[3]),
+    .rel_seq          (rel_seq[3]),
+    .cfg_cap          (cfg_cap),
+    .cfg_watermark    (cfg_watermark),
+    .cfg_release_span (cfg_release_span),
+    .st_init_done     (st_init_done[3]),
+    .st_idle          (st_idle[3]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[15:12]),
+    .scan_out         (slice_scan_out[3])
+  );
+
+  binner_slice u_slice4 (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .slice_id         (3'd4),
+    .bc_valid         (column_valid[0]),
+    .bc_data          (column_data[0]),
+    .bc_credit        (bc_credit[4]),
+    .fl_valid         (fl_valid[4]),
+    .fl_ready         (fl_ready[4]),
+    .fl_data          (fl_data[4]),
+    .fl_retire        (fl_retire[4]),
+    .rel_empty        (rel_empty[4]),
+    .rel_seq          (rel_seq[4]),
+    .cfg_cap          (cfg_cap),
+    .cfg_watermark    (cfg_watermark),
+    .cfg_release_span (cfg_release_span),
+    .st_init_done     (st_init_done[4]),
+    .st_idle          (st_idle[4]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[3:0]),
+    .scan_out         (slice_scan_out[4])
+  );
+
+  binner_slice u_slice5 (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .slice_id         (3'd5),
+    .bc_valid         (column_valid[1]),
+    .bc_data          (column_data[1]),
+    .bc_credit        (bc_credit[5]),
+    .fl_valid         (fl_valid[5]),
+    .fl_ready         (fl_ready[5]),
+    .fl_data          (fl_data[5]),
+    .fl_retire        (fl_retire[5]),
+    .rel_empty        (rel_empty[5]),
+    .rel_seq          (rel_seq[5]),
+    .cfg_cap          (cfg_cap),
+    .cfg_watermark    (cfg_watermark),
+    .cfg_release_span (cfg_release_span),
+    .st_init_done     (st_init_done[5]),
+    .st_idle          (st_idle[5]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[7:4]),
+    .scan_out         (slice_scan_out[5])
+  );
+
+  binner_slice u_slice6 (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .slice_id         (3'd6),
+    .bc_valid         (column_valid[2]),
+    .bc_data          (column_data[2]),
+    .bc_credit        (bc_credit[6]),
+    .fl_valid         (fl_valid[6]),
+    .fl_ready         (fl_ready[6]),
+    .fl_data          (fl_data[6]),
+    .fl_retire        (fl_retire[6]),
+    .rel_empty        (rel_empty[6]),
+    .rel_seq          (rel_seq[6]),
+    .cfg_cap          (cfg_cap),
+    .cfg_watermark    (cfg_watermark),
+    .cfg_release_span (cfg_release_span),
+    .st_init_done     (st_init_done[6]),
+    .st_idle          (st_idle[6]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[11:8]),
+    .scan_out         (slice_scan_out[6])
+  );
+
+  binner_slice u_slice7 (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .slice_id         (3'd7),
+    .bc_valid         (column_valid[3]),
+    .bc_data          (column_data[3]),
+    .bc_credit        (bc_credit[7]),
+    .fl_valid         (fl_valid[7]),
+    .fl_ready         (fl_ready[7]),
+    .fl_data          (fl_data[7]),
+    .fl_retire        (fl_retire[7]),
+    .rel_empty        (rel_empty[7]),
+    .rel_seq          (rel_seq[7]),
+    .cfg_cap          (cfg_cap),
+    .cfg_watermark    (cfg_watermark),
+    .cfg_release_span (cfg_release_span),
+    .st_init_done     (st_init_done[7]),
+    .st_idle          (st_idle[7]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[15:12]),
+    .scan_out         (slice_scan_out[7])
+  );
+
+  // Scan outputs until stitching
+  assign scan_out = '0;
+
+  // Inputs outside the decoded register map and the unstitched chains
+  logic unused_inputs;
+
+  assign unused_inputs = ^{ahb_haddr[31:12], ahb_haddr[1:0], ahb_htrans[0], ahb_hsize, ahb_hwdata[31:23],
+                           scan_in[16], slice_scan_out};
+
+endmodule
