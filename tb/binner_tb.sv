@@ -1,0 +1,1541 @@
+// ---------------------------------------------------------------------------
+// binner_tb.sv  Self-checking binner testbench
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module binner_tb;
+
+  import binner_tb_pkg::*;
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+
+  real  core_period   = 1.25;
+  real  fabric_period = 2.5;
+  logic core_clk      = 1'b0;
+  logic fabric_clk    = 1'b0;
+
+  // Fabric runs 0.3% slow so that its phase walks across the core clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.25;
+    fabric_period = 2.0 * core_period * 1.003;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(0.37);
+    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+
+  logic         core_rst_n    = 1'b0;
+  logic         fabric_rst_n  = 1'b0;
+  logic         prim_valid    = 1'b0;
+  logic         prim_ready;
+  logic [255:0] prim_data     = '0;
+  logic         flush_valid;
+  logic         flush_ready   = 1'b0;
+  logic [143:0] flush_data;
+  logic [23:0]  release_seq;
+  logic         ahb_hsel      = 1'b0;
+  logic [31:0]  ahb_haddr     = '0;
+  logic [1:0]   ahb_htrans    = 2'b00;
+  logic         ahb_hwrite    = 1'b0;
+  logic [2:0]   ahb_hsize     = 3'b010;
+  logic [31:0]  ahb_hwdata    = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         scan_en       = 1'b0;
+  logic [16:0]  scan_in       = '0;
+  logic [16:0]  scan_out;
+
+  // Single slave, so the bus ready is its own
+  assign ahb_hready = ahb_hreadyout;
+
+  binner dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .prim_valid    (prim_valid),
+    .prim_ready    (prim_ready),
+    .prim_data     (prim_data),
+    .flush_valid   (flush_valid),
+    .flush_ready   (flush_ready),
+    .flush_data    (flush_data),
+    .release_seq   (release_seq),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ===========================================================================
+  // Run control
+  // ===========================================================================
+
+  string       test_name;
+  int unsigned cycle          = 0;
+  int unsigned max_cycles     = 60000;
+  int unsigned progress_cycle = 0;
+
+  bit          failed         = 1'b0;
+
+  // Only the first failure is reported, since $finish ends the run after the time step
+  function automatic void fail(string message);
+    if (failed) return;
+    failed = 1'b1;
+    $display("[%0d] %s: %s", cycle, test_name, message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // ===========================================================================
+  // Stimulus queue
+  // ===========================================================================
+
+  localparam real HOLD_NS = 0.1;
+
+  logic         drive_valid = 1'b0;
+  logic [255:0] drive_data  = '0;
+  logic         drive_ready = 1'b0;
+
+  logic [255:0] send_queue [$];
+  int           gap_queue  [$];
+  logic [23:0]  next_seq      = '0;
+  int           gap_percent   = 0;
+  int           gap_count     = 0;
+  int           ready_percent = 100;
+
+  // ===========================================================================
+  // Scoreboard state
+  // ===========================================================================
+
+  // Sized to the whole tile space because Verilator drops a push onto a queue
+  // whose index it must range-check
+  expected_t    tile_queue [TILE_SPACE][$];
+  logic [3:0]   tile_gen   [TILE_COUNT];
+  int           tile_pos   [TILE_COUNT];
+  int unsigned  gen_start_cycle [TILE_COUNT];
+  bit           touched    [TILE_COUNT];
+  int           touched_list [$];
+
+  int           frames_in;
+  int           frames_out;
+  int           frame_refs [int];
+  int           open_tile;
+  logic [3:0]   open_gen;
+
+  logic [23:0]  order_queue [$];
+  int           needed      [logic [23:0]];
+  int           outstanding;
+
+  // Configuration as the core holds it
+  int           cap_low       = 256;
+  int           cap_high      = 256;
+  int           watermark_now = 16;
+  int           span_now      = 24'h100000;
+
+  // Early generation ends are legal only for watermark and release-span causes
+  bit           early_ok      = 1'b0;
+  bit           storage_high  = 1'b0;
+  bit           span_high     = 1'b0;
+  int           early_gens    = 0;
+  int           early_refs    = 0;
+  int           early_smallest = 0;
+
+  // Counters as the registers should show them
+  int unsigned  words_in      = 0;
+  int unsigned  beats_out     = 0;
+  int unsigned  frames_done   = 0;
+  int unsigned  refs_out      = 0;
+  int unsigned  words_total   = 0;
+  bit           seq_known     = 1'b0;
+  logic [23:0]  seq_expected  = '0;
+  bit           seq_error     = 1'b0;
+  logic [23:0]  seq_at_error  = '0;
+
+  // Release tracking
+  logic [23:0]  newest        = '0;
+  bit           release_armed = 1'b0;
+  int unsigned  arm_cycle     = 0;
+  int unsigned  settle_cycle  = 0;
+  bit           hold_active   = 1'b0;
+  logic [23:0]  hold_value    = '0;
+  int           release_worst_age = 0;
+  bit           span_check    = 1'b0;
+
+  // Core reset tracking
+  bit           core_in_reset   = 1'b1;
+  int unsigned  core_fall_cycle = 1;
+  int unsigned  core_rise_cycle = 0;
+  bit           ready_pending   = 1'b1;
+  int unsigned  last_core_reset_end = 0;
+
+  // Port history
+  bit           last_flush_valid = 1'b0;
+  bit           last_flush_ready = 1'b0;
+  logic [143:0] last_flush_data  = '0;
+
+  // ===========================================================================
+  // Scoreboard functions
+  // ===========================================================================
+
+  function automatic int age(logic [23:0] value);
+    logic [23:0] difference;
+
+    difference = newest + 24'd1 - value;
+    return int'(difference);
+  endfunction
+
+  function automatic bit early_allowed();
+    return early_ok || storage_high || span_high;
+  endfunction
+
+  function automatic void model_clear();
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      tile_queue[t].delete();
+      tile_gen[t] = 4'd0;
+      tile_pos[t] = 0;
+      touched[t]  = 1'b0;
+    end
+    touched_list.delete();
+    frame_refs.delete();
+    order_queue.delete();
+    needed.delete();
+    frames_in    = 0;
+    frames_out   = 0;
+    open_tile    = -1;
+    outstanding  = 0;
+    words_in     = 0;
+    beats_out    = 0;
+    frames_done  = 0;
+    seq_known    = 1'b0;
+    seq_error    = 1'b0;
+    seq_at_error = '0;
+    storage_high = 1'b0;
+    span_high    = 1'b0;
+  endfunction
+
+  // Chunks a slice may hold, counted high on purpose
+  function automatic void estimate_storage();
+    int chunks [SLICES];
+    int divisor;
+
+    divisor = cap_low < 1 ? 1 : cap_low;
+    for (int s = 0; s < SLICES; s++) chunks[s] = 0;
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      int length;
+
+      length = tile_queue[t].size();
+      if (length > 0) chunks[tile_slice(t)] += (length + 7) / 8 + length / divisor + 1;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (chunks[s] > CHUNKS - watermark_now - LANES - 24) storage_high = 1'b1;
+    end
+  endfunction
+
+  function automatic void model_accept(logic [255:0] word);
+    logic [23:0] seq;
+    int          tiles [$];
+
+    seq = word[23:0];
+    words_in++;
+    words_total++;
+    progress_cycle = cycle;
+    settle_cycle   = cycle;
+    newest         = seq;
+    hold_active    = 1'b0;
+    if (!release_armed && arm_cycle == 0) arm_cycle = cycle + 12;
+
+    // Sequence check
+    if (seq_known && seq != seq_expected) begin
+      seq_error    = 1'b1;
+      seq_at_error = seq_expected;
+    end
+    seq_known    = 1'b1;
+    seq_expected = seq + 24'd1;
+
+    // Frame end closes every open bin of the frame
+    if (word[24]) begin
+      foreach (touched_list[i]) begin
+        int t;
+        int last;
+
+        t = touched_list[i];
+        touched[t] = 1'b0;
+        last = tile_queue[t].size() - 1;
+        if (last >= 0) tile_queue[t][last].closes = 1'b1;
+      end
+      touched_list.delete();
+      frames_in++;
+      return;
+    end
+
+    // One reference per covered tile
+    covered_tiles(word, tiles);
+    foreach (tiles[i]) begin
+      expected_t entry;
+      int        t;
+
+      t = tiles[i];
+      entry.seq      = seq;
+      entry.attr     = word[30:25];
+      entry.frame    = frames_in[15:0];
+      entry.cap_low  = cap_low[10:0];
+      entry.cap_high = cap_high[10:0];
+      entry.closes   = 1'b0;
+      tile_queue[t].push_back(entry);
+      if (!touched[t]) begin
+        touched[t] = 1'b1;
+        touched_list.push_back(t);
+      end
+    end
+    if (tiles.size() > 0) begin
+      needed[seq] = tiles.size();
+      order_queue.push_back(seq);
+      outstanding += tiles.size();
+      if (frame_refs.exists(frames_in)) frame_refs[frames_in] += tiles.size();
+      else frame_refs[frames_in] = tiles.size();
+    end
+  endfunction
+
+  function automatic void check_reference(int tile, logic [31:0] reference);
+    expected_t entry;
+    int        position;
+    bit        last;
+    bit        must_close;
+    bit        may_close;
+
+    if (tile_queue[tile].size() == 0)
+      fail($sformatf("tile %0d sent seq %06h but holds no reference", tile, reference[23:0]));
+    entry = tile_queue[tile].pop_front();
+    if (reference[23:0] != entry.seq || reference[29:24] != entry.attr)
+      fail($sformatf("tile %0d sent seq %06h attr %02h, expected seq %06h attr %02h",
+                     tile, reference[23:0], reference[29:24], entry.seq, entry.attr));
+    if (int'(entry.frame) != frames_out)
+      fail($sformatf("tile %0d seq %06h of frame %0d left before end-of-frame beat %0d",
+                     tile, entry.seq, entry.frame, frames_out));
+
+    // Generation boundary
+    position   = tile_pos[tile] + 1;
+    last       = reference[30];
+    must_close = position >= int'(entry.cap_high) || entry.closes;
+    may_close  = must_close || position >= int'(entry.cap_low) || early_allowed();
+    if (must_close && !last)
+      fail($sformatf("tile %0d seq %06h is reference %0d of its generation (CAP %0d%s) without last",
+                     tile, entry.seq, position, entry.cap_high, entry.closes ? ", frame end" : ""));
+    if (last && !may_close)
+      fail($sformatf("tile %0d generation closed after %0d references with CAP %0d and no cause",
+                     tile, position, entry.cap_low));
+    if (last && !must_close && position < int'(entry.cap_low)) begin
+      early_gens++;
+      early_refs += position;
+      if (early_smallest == 0 || position < early_smallest) early_smallest = position;
+    end
+    tile_pos[tile] = last ? 0 : position;
+
+    // Needed set and frame
+    needed[entry.seq]--;
+    frame_refs[int'(entry.frame)]--;
+    outstanding--;
+    refs_out++;
+  endfunction
+
+  function automatic void model_beat(logic [143:0] beat);
+    int  tile;
+    int  count;
+    bit  unused_seen;
+    bit  final_last;
+
+    beats_out++;
+    progress_cycle = cycle;
+
+    // End of frame
+    if (beat == EOF_BEAT) begin
+      if (open_tile >= 0)
+        fail($sformatf("end-of-frame beat inside a generation of tile %0d", open_tile));
+      if (frames_out >= frames_in) fail("end-of-frame beat without a frame-end command");
+      if (frame_refs.exists(frames_out) && frame_refs[frames_out] != 0)
+        fail($sformatf("end-of-frame beat %0d with %0d references of its frame still inside",
+                       frames_out, frame_refs[frames_out]));
+      frames_out++;
+      frames_done++;
+      return;
+    end
+
+    // Beat format
+    tile = int'(beat[143:132]);
+    if (tile >= TILE_COUNT) fail($sformatf("beat for tile %0d: %036h", tile, beat));
+    count       = 0;
+    unused_seen = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] reference;
+
+      reference = beat[32*i +: 32];
+      if (!reference[31]) begin
+        if (reference != 32'h0) fail($sformatf("unused slot %0d not zero: %036h", i, beat));
+        unused_seen = 1'b1;
+      end else begin
+        if (unused_seen) fail($sformatf("valid reference after an unused slot: %036h", beat));
+        count++;
+      end
+    end
+    if (count == 0) fail($sformatf("beat without a reference: %036h", beat));
+    for (int i = 0; i < count - 1; i++) begin
+      if (beat[32*i + 30]) fail($sformatf("last flag before the final reference: %036h", beat));
+    end
+    final_last = beat[32*(count - 1) + 30];
+    if (count < 4 && !final_last) fail($sformatf("short beat without last flag: %036h", beat));
+
+    // Generation order and contiguity
+    if (open_tile >= 0 && (tile != open_tile || beat[131:128] != open_gen))
+      fail($sformatf("tile %0d gen %0d interrupted by tile %0d gen %0d",
+                     open_tile, open_gen, tile, beat[131:128]));
+    if (beat[131:128] != tile_gen[tile])
+      fail($sformatf("tile %0d sent generation %0d, expected %0d", tile, beat[131:128], tile_gen[tile]));
+    if (open_tile < 0) gen_start_cycle[tile] = cycle;
+
+    for (int i = 0; i < count; i++) check_reference(tile, beat[32*i +: 32]);
+
+    if (final_last) begin
+      open_tile = -1;
+      tile_gen[tile] = tile_gen[tile] + 4'd1;
+    end else begin
+      open_tile = tile;
+      open_gen  = beat[131:128];
+    end
+  endfunction
+
+  // ===========================================================================
+  // Core-side driver and monitor
+  // ===========================================================================
+
+  always @(posedge core_clk) begin
+    bit accept;
+    bit transfer;
+
+    cycle++;
+    accept   = prim_valid && prim_ready;
+    transfer = flush_valid && flush_ready;
+
+    if (cycle > max_cycles) fail("watchdog: run too long");
+    if (cycle - progress_cycle > 20000 && (outstanding > 0 || send_queue.size() > 0 || prim_valid))
+      fail("no transfer for 20000 cycles");
+
+    // Core reset edges
+    if (!core_rst_n && !core_in_reset) begin
+      core_in_reset   = 1'b1;
+      core_fall_cycle = cycle;
+    end
+    if (core_rst_n && core_in_reset) begin
+      core_in_reset   = 1'b0;
+      core_rise_cycle = cycle;
+      ready_pending   = 1'b1;
+      last_core_reset_end = cycle;
+      if (prim_ready) fail("prim_ready high in the first cycle after core reset");
+      if (flush_valid) fail("flush_valid high in the first cycle after core reset");
+    end
+
+    // Reset in effect from the fifth edge
+    if (core_in_reset && cycle == core_fall_cycle + 4) begin
+      model_clear();
+      settle_cycle = cycle;
+    end
+    if (core_in_reset && cycle >= core_fall_cycle + 4) begin
+      if (prim_ready) fail("prim_ready high during core reset");
+      if (flush_valid) fail("flush_valid high during core reset");
+    end
+    if (core_in_reset && cycle == core_fall_cycle + 8 && release_armed) begin
+      hold_active = 1'b1;
+      hold_value  = release_seq;
+    end
+
+    // Ready must rise after initialization
+    if (!core_in_reset && ready_pending) begin
+      if (prim_ready) ready_pending = 1'b0;
+      else if (cycle > core_rise_cycle + 416 && fabric_rst_n)
+        fail("prim_ready still low 400 cycles after core reset");
+    end
+
+    // Release rules
+    if (!release_armed && arm_cycle != 0 && cycle >= arm_cycle) release_armed = 1'b1;
+    while (order_queue.size() > 0 && needed[order_queue[0]] == 0) begin
+      needed.delete(order_queue[0]);
+      void'(order_queue.pop_front());
+      if (order_queue.size() == 0) settle_cycle = cycle;
+    end
+    if (hold_active && cycle > core_fall_cycle + 8 && release_seq != hold_value)
+      fail($sformatf("release_seq moved from %06h to %06h during core reset", hold_value, release_seq));
+    if (release_armed) begin
+      int release_age;
+
+      release_age = age(release_seq);
+      if (release_age >= HALF_RANGE)
+        fail($sformatf("release_seq %06h reads newer than newest %06h", release_seq, newest));
+      if (order_queue.size() > 0) begin
+        int bound_age;
+
+        bound_age = age(order_queue[0]);
+        if (release_age < bound_age)
+          fail($sformatf("release_seq %06h above needed seq %06h (newest %06h)",
+                         release_seq, order_queue[0], newest));
+        if (bound_age > release_worst_age) release_worst_age = bound_age;
+        if (bound_age + 512 > span_now) span_high = 1'b1;
+        if (span_check && outstanding < 1024 && bound_age >= span_now + 1024)
+          fail($sformatf("seq %06h still inside %0d words later, RELEASE_SPAN %0d",
+                         order_queue[0], bound_age, span_now));
+      end else if (!hold_active && !core_in_reset && cycle > settle_cycle + 33) begin
+        if (release_seq != newest + 24'd1)
+          fail($sformatf("release_seq %06h, expected %06h with nothing needed", release_seq, newest + 24'd1));
+      end
+    end
+    if (outstanding == 0) begin
+      storage_high = 1'b0;
+      span_high    = 1'b0;
+    end
+    if (cycle % 32 == 0 && outstanding > 0) estimate_storage();
+
+    // Held beat keeps its data
+    if (last_flush_valid && !last_flush_ready && core_rst_n && !core_in_reset) begin
+      if (!flush_valid) fail("flush_valid dropped before its transfer");
+      if (flush_data != last_flush_data) fail("flush_data changed before its transfer");
+    end
+    last_flush_valid = flush_valid;
+    last_flush_ready = flush_ready;
+    last_flush_data  = flush_data;
+
+    // Transfers
+    if (transfer) model_beat(flush_data);
+    if (accept) model_accept(prim_data);
+
+    // Next word
+    if (prim_valid && !accept) begin
+      drive_valid = 1'b1;
+    end else if (send_queue.size() > 0 && (gap_count < gap_queue[0] || $urandom_range(99) < gap_percent)) begin
+      drive_valid = 1'b0;
+      gap_count++;
+    end else if (send_queue.size() > 0) begin
+      drive_valid = 1'b1;
+      drive_data  = send_queue.pop_front();
+      void'(gap_queue.pop_front());
+      gap_count = 0;
+    end else begin
+      drive_valid = 1'b0;
+    end
+
+    drive_ready = $urandom_range(99) < ready_percent;
+  end
+
+  // Inputs change a little after the edge, so the design samples the old values
+  always @(posedge core_clk) begin
+    #(HOLD_NS);
+    prim_valid  = drive_valid;
+    prim_data   = drive_data;
+    flush_ready = drive_ready;
+  end
+
+  // ===========================================================================
+  // AHB-Lite master
+  // ===========================================================================
+
+  bit           handshake_open = 1'b0;
+  bit           fabric_in_reset = 1'b1;
+  int unsigned  fabric_cycle = 0;
+  int unsigned  fabric_fall_cycle = 1;
+  bit           data_phase = 1'b0;
+
+  // Requests are served by one process, so the bus sequence is built once
+  ahb_request_t ahb_requests [$];
+  int unsigned  ahb_issued    = 0;
+  int unsigned  ahb_served    = 0;
+  logic [31:0]  ahb_read_data = '0;
+
+  logic [31:0]  ahb_result_data;
+  bit           ahb_result_error;
+  int           ahb_result_waits;
+
+  function automatic bit is_core_register(logic [31:0] address);
+    return address[11:2] >= 10'h2 && address[11:2] <= 10'h9;
+  endfunction
+
+  function automatic bit starts_handshake(logic [31:0] address, logic [31:0] data);
+    return address[11:2] inside {10'h2, 10'h3, 10'h4} || (address[11:2] == 10'h5 && data[0]);
+  endfunction
+
+  task automatic ahb_bus(input bit write, input logic [31:0] address, input logic [31:0] wdata);
+
+    // Address phase
+    #(HOLD_NS);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'b010;
+    @(posedge fabric_clk);
+    while (!ahb_hreadyout) @(posedge fabric_clk);
+
+    // Data phase
+    #(HOLD_NS);
+    ahb_hsel   = 1'b0;
+    ahb_haddr  = $urandom;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : $urandom;
+    ahb_result_waits = 0;
+    ahb_result_error = 1'b0;
+    ahb_result_data  = '0;
+    @(posedge fabric_clk);
+    while (!ahb_hreadyout && !ahb_result_error) begin
+      if (ahb_hresp) begin
+        @(posedge fabric_clk);
+        if (!ahb_hreadyout || !ahb_hresp)
+          fail($sformatf("ERROR response to %08h is not two cycles", address));
+        ahb_result_error = 1'b1;
+      end else begin
+        ahb_result_waits++;
+        if (ahb_result_waits > 2000) fail($sformatf("AHB access to %08h never completes", address));
+        @(posedge fabric_clk);
+      end
+    end
+    if (!ahb_result_error && ahb_hresp) fail($sformatf("one-cycle ERROR response to %08h", address));
+    if (!ahb_result_error) ahb_result_data = ahb_hrdata;
+  endtask
+
+  // A transfer type or select that must have no effect
+  task automatic ahb_idle_cycle(input ahb_request_t request);
+    #(HOLD_NS);
+    ahb_hsel   = request.select;
+    ahb_haddr  = request.address;
+    ahb_htrans = request.trans;
+    ahb_hwrite = 1'b1;
+    @(posedge fabric_clk);
+    #(HOLD_NS);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = request.data;
+    @(posedge fabric_clk);
+  endtask
+
+  initial forever begin
+    ahb_request_t request;
+    bit           quiet_bus;
+
+    wait (ahb_requests.size() != 0);
+    request   = ahb_requests.pop_front();
+    quiet_bus = !handshake_open && cycle > last_core_reset_end + 1000;
+
+    if (request.kind == AHB_IGNORED) begin
+      ahb_idle_cycle(request);
+    end else begin
+      ahb_bus(request.kind == AHB_WRITE || (request.kind == AHB_ERROR && request.write),
+              request.address, request.data);
+      ahb_read_data = ahb_result_data;
+
+      case (request.kind)
+        AHB_READ: begin
+          handshake_open = 1'b0;
+          if (ahb_result_error) fail($sformatf("read of %08h answered ERROR", request.address));
+          if (!is_core_register(request.address) && quiet_bus && ahb_result_waits != 0)
+            fail($sformatf("read of fabric register %08h took %0d wait states", request.address,
+                           ahb_result_waits));
+          if (request.check && ahb_result_data !== request.expected)
+            fail($sformatf("register %08h read %08h, expected %08h", request.address, ahb_result_data,
+                           request.expected));
+        end
+        AHB_WRITE: begin
+          if (ahb_result_error)
+            fail($sformatf("write of %08h to %08h answered ERROR", request.data, request.address));
+          if (quiet_bus && ahb_result_waits != 0)
+            fail($sformatf("write to %08h took %0d wait states", request.address, ahb_result_waits));
+          handshake_open = starts_handshake(request.address, request.data);
+        end
+        default: begin
+          handshake_open = 1'b0;
+          if (!ahb_result_error)
+            fail($sformatf("%s of %08h answered OKAY, expected ERROR", request.write ? "write" : "read",
+                           request.address));
+        end
+      endcase
+    end
+
+    ahb_served++;
+  end
+
+  task automatic ahb_issue(input ahb_request_t request);
+    ahb_requests.push_back(request);
+    ahb_issued++;
+    wait (ahb_served == ahb_issued);
+  endtask
+
+  task automatic ahb_read(input logic [31:0] address, output logic [31:0] data);
+    ahb_issue(ahb_request(AHB_READ, 1'b0, address, '0, '0, 1'b0));
+    data = ahb_read_data;
+  endtask
+
+  task automatic ahb_write(input logic [31:0] address, input logic [31:0] data);
+    ahb_issue(ahb_request(AHB_WRITE, 1'b1, address, data, '0, 1'b0));
+  endtask
+
+  task automatic ahb_expect(input logic [31:0] address, input logic [31:0] expected);
+    ahb_issue(ahb_request(AHB_READ, 1'b0, address, '0, expected, 1'b1));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [31:0] address);
+    ahb_issue(ahb_request(AHB_ERROR, write, address, $urandom, '0, 1'b0));
+  endtask
+
+  task automatic ahb_ignored_write(input logic [31:0] address, input logic [31:0] data,
+                                   input logic select, input logic [1:0] trans);
+    ahb_request_t request;
+
+    request        = ahb_request(AHB_IGNORED, 1'b1, address, data, '0, 1'b0);
+    request.select = select;
+    request.trans  = trans;
+    ahb_issue(request);
+  endtask
+
+  // Data phases that are not transfers answer OKAY at once
+  always @(posedge fabric_clk) begin
+    fabric_cycle++;
+    if (!fabric_rst_n && !fabric_in_reset) begin
+      fabric_in_reset   = 1'b1;
+      fabric_fall_cycle = fabric_cycle;
+    end
+    if (fabric_rst_n && fabric_in_reset) fabric_in_reset = 1'b0;
+
+    if (fabric_in_reset) begin
+      data_phase = 1'b0;
+      if (fabric_cycle >= fabric_fall_cycle + 4 && (!ahb_hreadyout || ahb_hresp))
+        fail("AHB not OKAY and ready during fabric reset");
+    end else begin
+      if (!data_phase && (!ahb_hreadyout || ahb_hresp))
+        fail("AHB wait or ERROR in an idle data phase");
+      if (ahb_hreadyout) data_phase = ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  // ===========================================================================
+  // Stimulus tasks
+  // ===========================================================================
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  task automatic send_word(logic [255:0] word, int gap = 0);
+    send_queue.push_back(word);
+    gap_queue.push_back(gap);
+    next_seq = word[23:0] + 24'd1;
+  endtask
+
+  task automatic send_shape(shape_t shape, int gap = 0);
+    send_word(encode(next_seq, shape), gap);
+  endtask
+
+  task automatic send_tile(int tile, int gap = 0);
+    send_shape(tile_shape(tile, random_attr()), gap);
+  endtask
+
+  task automatic send_rect(int x0, int y0, int x1, int y1, int gap = 0);
+    send_shape(rect_shape(x0, y0, x1, y1, random_attr()), gap);
+  endtask
+
+  task automatic send_frame_end(int gap = 0);
+    send_word(frame_end_word(next_seq), gap);
+  endtask
+
+  // Covers a 2x2 window of local tiles in every slice
+  task automatic send_window(int window_x, int window_y, int gap = 0);
+    send_rect(8 * window_x, 4 * window_y, 8 * window_x + 7, 4 * window_y + 3, gap);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0 || prim_valid) @(posedge core_clk);
+  endtask
+
+  task automatic wait_drained(int quiet = 64);
+    wait_sent();
+    while (outstanding > 0 || frames_out < frames_in || open_tile >= 0) @(posedge core_clk);
+    core_cycles(quiet);
+  endtask
+
+  // A status snapshot may be 16 cycles old, so polling starts 20 cycles after the last word
+  task automatic wait_binned();
+    logic [31:0] status;
+    int          polls;
+
+    wait_sent();
+    core_cycles(20);
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 4000) fail("STATUS never shows idle");
+    end while (!status[1]);
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic core_reset(int length);
+    #(core_period * $urandom_range(90, 10) / 100.0);
+    core_rst_n = 1'b0;
+    core_cycles(length);
+    #(core_period * $urandom_range(90, 10) / 100.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    while (!prim_ready) @(posedge core_clk);
+  endtask
+
+  // ===========================================================================
+  // Configuration
+  // ===========================================================================
+
+  // The read waits for the handshake, after which every slice holds the value
+  task automatic set_cap(int value);
+    ahb_write(REG_CAP, value);
+    ahb_expect(REG_CAP, value == 0 ? 1 : value);
+    cap_low  = value == 0 ? 1 : value;
+    cap_high = cap_low;
+  endtask
+
+  task automatic set_watermark(int value);
+    ahb_write(REG_WATERMARK, value);
+    ahb_expect(REG_WATERMARK, value == 0 ? 1 : value);
+    watermark_now = value == 0 ? 1 : value;
+  endtask
+
+  task automatic set_span(int value);
+    ahb_write(REG_RELEASE_SPAN, value);
+    ahb_expect(REG_RELEASE_SPAN, value == 0 ? 1 : value);
+    span_now = value == 0 ? 1 : value;
+  endtask
+
+  task automatic check_status();
+    logic [31:0] expected;
+
+    expected = {30'd0, outstanding == 0 && frames_out == frames_in, seq_error};
+    ahb_expect(REG_STATUS, expected);
+    ahb_expect(REG_SEQ_EXPECTED, {8'd0, seq_at_error});
+    ahb_expect(REG_PRIM_COUNT, words_in);
+    ahb_expect(REG_BEAT_COUNT, beats_out);
+    ahb_expect(REG_FRAME_COUNT, frames_done);
+  endtask
+
+  // ===========================================================================
+  // Power-up
+  // ===========================================================================
+
+  task automatic power_up();
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    core_cycles(24);
+    @(posedge fabric_clk);
+    #(HOLD_NS);
+    fabric_rst_n = 1'b1;
+    core_rst_n   = 1'b1;
+
+    // The first cycle after each reset alone is tested by the reset runs
+    fabric_cycles(8);
+
+    // Before initialization
+    ahb_expect_error(1'b0, REG_CAP);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_INIT, 32'h0);
+    ahb_expect_error(1'b1, REG_CAP);
+    ahb_expect_error(1'b0, REG_PRIM_COUNT);
+
+    wait_init();
+    if (prim_ready === 1'b0) begin
+      core_cycles(40);
+      if (!prim_ready) fail("prim_ready low after INIT reads 1");
+    end
+
+    // Reset values
+    ahb_expect(REG_CAP, 32'h100);
+    ahb_expect(REG_WATERMARK, 32'h10);
+    ahb_expect(REG_RELEASE_SPAN, 32'h100000);
+    ahb_expect(REG_STATUS, 32'h2);
+    ahb_expect(REG_SEQ_EXPECTED, 32'h0);
+    ahb_expect(REG_PRIM_COUNT, 32'h0);
+    ahb_expect(REG_BEAT_COUNT, 32'h0);
+    ahb_expect(REG_FRAME_COUNT, 32'h0);
+
+    // Decode
+    ahb_expect(32'hABCD_E000, ID_VALUE);
+    ahb_expect_error(1'b0, 32'h28);
+    ahb_expect_error(1'b1, 32'h2C);
+    ahb_expect_error(1'b0, 32'hFFC);
+  endtask
+
+  // ===========================================================================
+  // Run: workload
+  // ===========================================================================
+
+  task automatic run_workload();
+    int          count;
+    int          cursor_x;
+    int          cursor_y;
+    int          references;
+    int unsigned window_start;
+    int unsigned window_words;
+    int          window;
+
+    set_cap(8);
+    ready_percent = 100;
+    gap_percent   = 0;
+    count         = 4600;
+    window        = 4000;
+
+    // Small triangles along a sweeping cursor
+    cursor_x   = 0;
+    cursor_y   = 16;
+    references = 0;
+    for (int i = 0; i < count; i++) begin
+      shape_t shape;
+      int     tiles;
+
+      do begin
+        shape = small_triangle(cursor_x + $urandom_range(40, 0) - 20, cursor_y + $urandom_range(40, 0) - 20,
+                               $urandom_range(12, 4));
+        tiles = reference_count(shape);
+      end while (tiles > 3 || (tiles == 3 && references > 2 * i));
+      references += tiles;
+      send_shape(shape);
+      cursor_x += 3;
+      if (cursor_x >= 2560) begin
+        cursor_x = 0;
+        cursor_y = (cursor_y + 72) % 1600;
+      end
+    end
+    note($sformatf("workload: %0d words, %0d references", count, references));
+
+    // Sustained window after the pipeline fills
+    wait (words_total > 300);
+    window_start = cycle;
+    window_words = words_total;
+    core_cycles(window);
+    window_words = words_total - window_words;
+    $display("FIGURE prim_rate_pct %0.1f", 100.0 * window_words / window);
+
+    send_frame_end();
+    wait_drained();
+  endtask
+
+  // ===========================================================================
+  // Run: append_burst
+  // ===========================================================================
+
+  task automatic run_append_burst();
+    int unsigned first;
+    int unsigned counted;
+
+    set_cap(1023);
+    ready_percent = 100;
+    for (int i = 0; i < 600; i++) send_window(i % 4, (i / 4) % 4);
+
+    // Window starts 64 cycles after the first word
+    wait (words_total > 0);
+    core_cycles(64);
+    counted = words_total;
+    core_cycles(512);
+    counted = words_total - counted;
+    $display("FIGURE append_rate_pct %0.1f", 100.0 * counted * 4 / (512 * LANES));
+
+    send_frame_end();
+    wait_drained();
+  endtask
+
+  // ===========================================================================
+  // Run: frame_drain
+  // ===========================================================================
+
+  task automatic run_frame_drain();
+    int unsigned start;
+    int unsigned first_beat;
+    int unsigned beats;
+
+    set_cap(1023);
+    ready_percent = 100;
+    gap_percent   = 10;
+
+    // Bins of 4 and 8 references
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      for (int w = 0; w < 40; w++) send_window(w % 10, w / 10);
+    end
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      for (int w = 0; w < 8; w++) send_window(w % 10, w / 10);
+    end
+    wait_binned();
+    if (beats_out != 0) fail("beats before the frame end with CAP 1023");
+
+    gap_percent = 0;
+    send_frame_end();
+    wait (beats_out > 0);
+    first_beat = cycle;
+    start      = beats_out;
+    wait (frames_done > 0);
+    beats = beats_out - start + 1;
+    $display("FIGURE flush_rate_pct %0.1f", 100.0 * beats / (cycle - first_beat + 1));
+    wait_drained();
+  endtask
+
+  // ===========================================================================
+  // Run: cap_latency
+  // ===========================================================================
+
+  task automatic run_cap_latency();
+    int worst;
+    int worst_raw;
+    int column_low  [4];
+    int column_high [4];
+
+    set_cap(4);
+    ready_percent = 100;
+    worst     = -1000;
+    worst_raw = 0;
+    for (int column = 0; column < 4; column++) begin
+      column_low[column]  = 1000;
+      column_high[column] = 0;
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int          tile;
+        int          column;
+        int unsigned accepted;
+        int unsigned words_before;
+        logic [3:0]  generation;
+        int          raw;
+
+        tile   = slice_tile(slice);
+        column = tile_x(tile) % 4;
+        for (int i = 0; i < 3; i++) send_tile(tile, 2);
+        wait_sent();
+        core_cycles(60);
+
+        // Word that brings the bin to CAP
+        generation = tile_gen[tile];
+        words_before = words_total;
+        send_tile(tile);
+        wait (words_total != words_before);
+        accepted = cycle;
+        while (tile_gen[tile] == generation) begin
+          @(posedge core_clk);
+          if (cycle - accepted > 300) fail($sformatf("tile %0d did not flush at its cap", tile));
+        end
+
+        raw = int'(gen_start_cycle[tile] - accepted);
+        if (raw < column_low[column]) column_low[column] = raw;
+        if (raw > column_high[column]) column_high[column] = raw;
+        if (raw > worst_raw) worst_raw = raw;
+        if (raw - FRONT_DEPTH[column] > worst) worst = raw - FRONT_DEPTH[column];
+        wait_drained(40);
+      end
+    end
+
+    // Accept to first beat by column
+    for (int column = 0; column < 4; column++) begin
+      note($sformatf("cap_latency: column %0d accept to first beat %0d to %0d cycles, FRONT_DEPTH %0d",
+                     column, column_low[column], column_high[column], FRONT_DEPTH[column]));
+    end
+    $display("FIGURE flush_accept_to_beat_cycles %0d", worst_raw);
+    $display("FIGURE flush_latency_cycles %0d", worst);
+    send_frame_end();
+    wait_drained();
+  endtask
+
+  // ===========================================================================
+  // Run: bypass_distance
+  // ===========================================================================
+
+  task automatic bypass_patterns(int tile);
+    int second;
+    int third;
+
+    second = lane_partner(tile, 1);
+    third  = lane_partner(tile, 2);
+
+    // Distance 1, 2 and 3
+    repeat (14) send_tile(tile);
+    repeat (10) begin
+      send_tile(tile);
+      send_tile(second);
+    end
+    repeat (10) begin
+      send_tile(tile);
+      send_tile(second);
+      send_tile(third);
+    end
+
+    // Same distances with bubbles
+    for (int gap = 0; gap < 5; gap++) begin
+      repeat (4) send_tile(tile, gap);
+      repeat (3) begin
+        send_tile(tile, gap);
+        send_tile(second, gap);
+      end
+    end
+
+    // Random mix over the three rows and a window
+    repeat (60) begin
+      case ($urandom_range(4, 0))
+        0, 1: send_tile(tile);
+        2: send_tile(second);
+        3: send_tile(third);
+        default: send_window(tile_x(tile) / 8, tile_y(tile) / 4);
+      endcase
+    end
+  endtask
+
+  task automatic run_bypass_distance();
+    int tile;
+
+    ready_percent = 100;
+    for (int pass = 0; pass < 2; pass++) begin
+      set_cap(pass == 0 ? 5 : 12);
+
+      for (int slice = 0; slice < SLICES; slice += 3) begin
+        bypass_patterns(slice_tile(slice));
+      end
+      send_frame_end();
+      wait_drained(20);
+
+      // Stalls from a blocked east port and fresh chunks
+      ready_percent = 0;
+      tile = slice_tile(6);
+      for (int i = 0; i < 120; i++) begin
+        if (i % 3 == 0) send_window($urandom_range(9, 0), $urandom_range(11, 0));
+        else send_tile(i % 2 ? tile : lane_partner(tile, 1));
+      end
+      core_cycles(300);
+      ready_percent = 30;
+      core_cycles(200);
+      ready_percent = 100;
+      send_frame_end();
+      wait_drained(20);
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: watermark
+  // ===========================================================================
+
+  task automatic run_watermark();
+    set_cap(1023);
+    ready_percent = 100;
+
+    // 24 bins a slice at 8 references, then allocations below the watermark
+    set_watermark(480);
+    early_ok       = 1'b1;
+    early_smallest = 0;
+    early_gens     = 0;
+    for (int i = 0; i < 12; i++) send_rect(0, 0, 15, 11);
+    wait_binned();
+    if (early_gens == 0) fail("no watermark flush with storage at the watermark");
+    if (early_smallest < 8)
+      fail($sformatf("watermark emitted a generation of %0d references", early_smallest));
+    note($sformatf("watermark: %0d early generations, %0d references", early_gens, early_refs));
+    send_frame_end();
+    wait_drained();
+
+    // Recovery with the normal watermark
+    early_ok = 1'b0;
+    set_watermark(16);
+    for (int i = 0; i < 300; i++) send_tile(slice_tile(i % 8));
+    for (int i = 0; i < 40; i++) send_window(i % 10, (i / 10) % 12);
+    send_frame_end();
+    wait_drained();
+
+    // Every lane allocating near an empty free list
+    set_watermark(1);
+    early_ok = 1'b1;
+    send_rect(0, 0, 79, 49);
+    for (int i = 0; i < 8; i++) send_rect(8, 8, 23, 15);
+    for (int i = 0; i < 8; i++) send_rect(40, 24, 55, 31);
+    wait_binned();
+    send_frame_end();
+    wait_drained();
+
+    early_ok = 1'b0;
+    set_watermark(16);
+    for (int i = 0; i < 64; i++) send_window(i % 10, (i / 10) % 12);
+    send_frame_end();
+    wait_drained();
+  endtask
+
+  // ===========================================================================
+  // Run: frame_order
+  // ===========================================================================
+
+  task automatic run_frame_order();
+    set_cap(1);
+    gap_percent = 10;
+
+    for (int frame = 0; frame < 6; frame++) begin
+      int heavy;
+      int light;
+
+      heavy = frame % 2 ? 0 : 7;
+      light = frame % 2 ? 7 : 0;
+      ready_percent = 40;
+      for (int i = 0; i < 160; i++) begin
+        if (i % 40 == 0) send_tile(slice_tile(light));
+        else if (i % 9 == 0) send_shape(small_triangle($urandom_range(2559, 0), $urandom_range(1599, 0), 30));
+        else send_tile(slice_tile(heavy));
+      end
+      send_frame_end();
+      if (frame == 3) send_frame_end();
+    end
+    core_cycles(400);
+    ready_percent = 100;
+    send_frame_end();
+    wait_drained();
+  endtask
+
+  // ===========================================================================
+  // Run: release_fold
+  // ===========================================================================
+
+  task automatic run_release_fold();
+    int held;
+    int held_late;
+
+    set_cap(2);
+    ready_percent = 100;
+    next_seq = 24'hFFEC00;
+
+    held      = tile_id(4 * $urandom_range(19, 0) + 3, 48);
+    held_late = tile_id(4 * $urandom_range(19, 0) + 1, 49);
+    send_tile(held);
+    for (int i = 0; i < 5000; i++) begin
+      int tile;
+
+      if (i == 2000) send_tile(held_late);
+      do tile = $urandom_range(TILE_COUNT - 1, 0);
+      while (tile == held || tile == held_late);
+      send_tile(tile);
+      send_tile(tile, i % 7 == 0 ? 3 : 0);
+      if (i % 500 == 0) send_window($urandom_range(9, 0), $urandom_range(11, 0));
+      i++;
+    end
+    wait_binned();
+    note($sformatf("release_fold: oldest needed age %0d", release_worst_age));
+    if (release_worst_age < 4096) fail("held reference did not stay for 4096 words");
+
+    send_frame_end();
+    wait_drained(80);
+  endtask
+
+  // ===========================================================================
+  // Run: release_span
+  // ===========================================================================
+
+  task automatic run_release_span();
+    set_cap(1023);
+    set_span(600);
+    ready_percent = 100;
+    early_ok      = 1'b1;
+    span_check    = 1'b1;
+
+    for (int i = 0; i < 5000; i++) begin
+      send_tile($urandom_range(TILE_COUNT - 1, 0), i % 11 == 0 ? 1 : 0);
+      if (i % 250 == 0) send_shape(small_triangle($urandom_range(2559, 0), $urandom_range(1599, 0), 40));
+    end
+    wait_binned();
+    if (release_worst_age >= span_now + 1024)
+      fail($sformatf("a reference stayed %0d words with RELEASE_SPAN %0d", release_worst_age, span_now));
+    note($sformatf("release_span: oldest needed age %0d", release_worst_age));
+
+    send_frame_end();
+    wait_drained();
+  endtask
+
+  // ===========================================================================
+  // Run: core_reset
+  // ===========================================================================
+
+  task automatic core_reset_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      if (i % 4 == 0) send_window($urandom_range(9, 0), $urandom_range(11, 0));
+      else send_tile($urandom_range(TILE_COUNT - 1, 0));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+
+    set_cap(4);
+    set_watermark(32);
+    set_span(24'h4000);
+    next_seq = 24'h800100;
+
+    // Full FIFOs and queues behind a blocked east port
+    ready_percent = 0;
+    core_reset_traffic(400);
+    core_cycles(300);
+    note($sformatf("core_reset: prim_ready %0d with the east port blocked", prim_ready));
+
+    fork
+      core_reset(40);
+      begin
+        core_cycles(18);
+        ahb_expect_error(1'b0, REG_CAP);
+        ahb_expect(REG_ID, ID_VALUE);
+      end
+    join
+
+    // First cycle after the reset
+    ahb_expect_error(1'b0, REG_CAP);
+    ahb_expect(REG_ID, ID_VALUE);
+    ready_percent = 100;
+    wait_ready();
+    core_reset_traffic(200);
+    send_frame_end();
+    wait_drained();
+    ahb_expect(REG_CAP, 4);
+    check_status();
+
+    // Reset in mid-traffic during a configuration write
+    ready_percent = 60;
+    gap_percent   = 20;
+    core_reset_traffic(600);
+    core_cycles(250);
+    ahb_write(REG_CAP, 8);
+    core_reset(30);
+    cap_low  = 8;
+    cap_high = 8;
+    ahb_expect_error(1'b1, REG_CAP);
+    wait_ready();
+    wait_init();
+    ahb_expect(REG_CAP, 8);
+    core_cycles(200);
+    ready_percent = 100;
+    send_frame_end();
+    wait_drained();
+    check_status();
+  endtask
+
+  // ===========================================================================
+  // Run: fabric_reset
+  // ===========================================================================
+
+  task automatic fabric_reset(int length);
+    @(posedge fabric_clk);
+    #(HOLD_NS);
+    fabric_rst_n = 1'b0;
+    ahb_hsel     = 1'b0;
+    ahb_htrans   = 2'b00;
+    fabric_cycles(length);
+    #(HOLD_NS);
+    fabric_rst_n = 1'b1;
+    handshake_open = 1'b0;
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] data;
+    int          polls;
+
+    polls = 0;
+    do begin
+      ahb_read(REG_INIT, data);
+      polls++;
+      if (polls > 400) fail("INIT never reads 1");
+    end while (data != 32'h1);
+  endtask
+
+  task automatic fabric_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      send_shape(small_triangle($urandom_range(2559, 0), $urandom_range(1599, 0), $urandom_range(24, 4)));
+    end
+  endtask
+
+  task automatic run_fabric_reset();
+    set_cap(8);
+    ready_percent = 70;
+    gap_percent   = 10;
+
+    // Mid-traffic; the core keeps CAP 8
+    fabric_traffic(1500);
+    core_cycles(400);
+    fabric_reset(12);
+    ahb_expect(REG_CAP, 32'h100);
+    ahb_expect(REG_ID, ID_VALUE);
+    wait_init();
+    ahb_expect(REG_WATERMARK, 32'h10);
+    ahb_expect(REG_RELEASE_SPAN, 32'h100000);
+    send_frame_end();
+    wait_drained();
+    ahb_expect(REG_STATUS, 32'h2);
+    ahb_expect(REG_PRIM_COUNT, words_in);
+
+    // New write after the reset reaches the core
+    set_cap(12);
+    fabric_traffic(300);
+    send_frame_end();
+    wait_drained();
+
+    // Reset with a handshake in flight
+    ahb_write(REG_CAP, 4);
+    fabric_reset(10);
+    cap_low  = 4;
+    cap_high = 12;
+    ahb_expect(REG_CAP, 32'h100);
+    wait_init();
+    fabric_traffic(100);
+    wait_binned();
+    ahb_write(REG_CAP, 6);
+    ahb_expect(REG_CAP, 6);
+    cap_low  = 6;
+    cap_high = 6;
+    fabric_traffic(400);
+    send_frame_end();
+    wait_drained();
+    check_status();
+  endtask
+
+  // ===========================================================================
+  // Run: cap_limits
+  // ===========================================================================
+
+  task automatic run_cap_limits();
+    int          tile;
+    logic [23:0] gap_seq;
+
+    ready_percent = 100;
+
+    // Written 0 stores 1
+    set_cap(0);
+    for (int i = 0; i < 200; i++) send_tile(i % 3 ? slice_tile(i % 8) : 17);
+    send_window(2, 2);
+    wait_drained(20);
+
+    // Largest cap
+    set_cap(1023);
+    tile = slice_tile(2);
+    for (int i = 0; i < 1030; i++) begin
+      send_tile(tile, i % 97 == 0 ? 2 : 0);
+      if (i % 64 == 0) send_tile(slice_tile(5));
+    end
+    wait_binned();
+
+    // Bins above a lowered cap leave at their next append
+    for (int i = 0; i < 10; i++) send_rect(24, 20, 31, 23);
+    wait_binned();
+    ahb_expect(REG_STATUS, 32'h2);
+    set_cap(4);
+    for (int i = 0; i < 9; i++) send_rect(24, 20, 31, 23);
+    send_frame_end();
+    wait_drained();
+
+    // Field limits and read-only registers
+    ahb_write(REG_CAP, 32'hFFFF_FC05);
+    ahb_expect(REG_CAP, 5);
+    cap_low  = 5;
+    cap_high = 5;
+    ahb_write(REG_WATERMARK, 0);
+    ahb_expect(REG_WATERMARK, 1);
+    ahb_write(REG_WATERMARK, 32'hFFFF_FFFF);
+    ahb_expect(REG_WATERMARK, 32'h1FF);
+    ahb_write(REG_RELEASE_SPAN, 0);
+    ahb_expect(REG_RELEASE_SPAN, 1);
+    ahb_write(REG_RELEASE_SPAN, 32'hFFFF_FFFF);
+    ahb_expect(REG_RELEASE_SPAN, 32'h7FFFFF);
+    set_watermark(16);
+    set_span(24'h100000);
+    ahb_write(REG_ID, 32'h0);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_write(REG_PRIM_COUNT, 32'h0);
+    ahb_expect(REG_PRIM_COUNT, words_in);
+    ahb_ignored_write(REG_CAP, 32'h3, 1'b1, 2'b00);
+    ahb_ignored_write(REG_CAP, 32'h3, 1'b1, 2'b01);
+    ahb_ignored_write(REG_CAP, 32'h3, 1'b0, 2'b10);
+    ahb_expect(REG_CAP, 5);
+    ahb_expect_error(1'b0, 32'h400);
+    ahb_expect_error(1'b1, 32'h7FC);
+
+    // Sequence gap
+    for (int i = 0; i < 20; i++) send_tile(slice_tile(i % 8));
+    gap_seq = next_seq;
+    next_seq = next_seq + 24'd7;
+    for (int i = 0; i < 20; i++) send_tile(slice_tile(i % 8));
+    send_frame_end();
+    wait_drained();
+    ahb_expect(REG_STATUS, 32'h3);
+    ahb_expect(REG_SEQ_EXPECTED, {8'd0, gap_seq});
+    ahb_write(REG_STATUS, 32'h1);
+    seq_error = 1'b0;
+    ahb_expect(REG_STATUS, 32'h2);
+    for (int i = 0; i < 50; i++) send_tile(slice_tile(i % 8));
+    send_frame_end();
+    wait_drained();
+    check_status();
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin
+    int seed;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    for (int t = 0; t < TILE_COUNT; t++) gen_start_cycle[t] = 0;
+    model_clear();
+
+    power_up();
+
+    case (test_name)
+      "workload":        run_workload();
+      "append_burst":    run_append_burst();
+      "frame_drain":     run_frame_drain();
+      "cap_latency":     run_cap_latency();
+      "bypass_distance": run_bypass_distance();
+      "watermark":       run_watermark();
+      "frame_order":     run_frame_order();
+      "release_fold":    run_release_fold();
+      "release_span":    run_release_span();
+      "core_reset":      run_core_reset();
+      "fabric_reset":    run_fabric_reset();
+      "cap_limits":      run_cap_limits();
+      default:           fail("unknown test");
+    endcase
+
+    check_status();
+    note($sformatf("%0d words, %0d beats, %0d references, %0d frames", words_total, beats_out, refs_out,
+                   frames_done));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
