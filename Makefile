@@ -4,34 +4,63 @@
 
 SHELL      := /bin/bash
 BUILD      ?= build
-THREADS    ?= 4
 SIGNOFF    ?= signoff
 PYTHON     ?= python3
 
-.PHONY: all test ci ci-function ci-early ci-flow model-test model signoff clean
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# Each step is a target of its own, so that a failing step leaves the others
+# running and the summary counts every step.
+CI_STEPS := model-test cells-selftest function slice-ci slice-cells binner-synth binner-cells \
+            early-slice early-binner
 
-all: test
+.PHONY: all ci test $(CI_STEPS) signoff clean
 
-# Function checks
+all: ci
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test: model-test cells-selftest function
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
 model-test:
 	$(PYTHON) -m pytest -q model
 
-ci-function:
-	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench --out $(BUILD)/ci/function
+function:
+	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function
 
-test: model-test cells-selftest ci-function
+# -----------------------------------------------------------------------------
+# Cell list and early sign-off
+# -----------------------------------------------------------------------------
+slice-cells: $(BUILD)/binner_slice/placed.odb
+	$(PYTHON) flow/platform/check_cells.py --list $(APPROVED_CELLS) $(BUILD)/binner_slice/synth.v $<
 
-# Continuous integration
-ci: test slice-ci ci-early slice-check
+early-slice: $(BUILD)/binner_slice/placed.odb
+	$(SIGNOFF) run signoff/binner_slice.toml --early $< --out $(BUILD)/ci/early_slice
 
-ci-early: $(BUILD)/binner/synth.v $(BUILD)/binner_slice/placed.odb
-	$(SIGNOFF) run signoff/binner_slice.toml --early $(BUILD)/binner_slice/placed.odb --out $(BUILD)/ci/early_slice
-	$(SIGNOFF) run signoff/binner.toml --early $(BUILD)/binner/synth.v --out $(BUILD)/ci/early_binner
+early-binner: $(BUILD)/binner/synth.v
+	$(SIGNOFF) run signoff/binner.toml --early $< --out $(BUILD)/ci/early_binner
 
 clean:
 	rm -rf $(BUILD)/*
 
+# -----------------------------------------------------------------------------
 # Stage fragments
+# -----------------------------------------------------------------------------
 include flow/platform/platform.mk
 include flow/slice/slice.mk
 include flow/binner/binner.mk
