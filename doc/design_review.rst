@@ -13,10 +13,12 @@ made in the plan and the test or run that covers it.
 Row   Failing case                                        Severity  Fix                                           Covered by
 ====  ==================================================  ========  ============================================  ====================================
 R1    Lane bypass missed distance 2. Update A to a bin    serious   U1 compares against U2 and a U3 register      bench run test=bypass_distance,
-      writes the RF at the same edge at which update C,             that keeps the last written state, also       model/lane_pipeline.m
-      two cycles later, reads that row. The RF returns              across stalls. The RF model returns the old
-      the old row, so C overwrites A's state and a                  row on a same-edge read and write.
-      reference and its chunk are lost.
+      writes the RF at the same edge at which update C,             that keeps the last written state. A U1       model/lane_pipeline.m
+      two cycles later, reads that row. The RF returns              held by a stall keeps its merged state,
+      the old row, so C overwrites A's state and a                  because U3 moves on during the stall (bins
+      reference and its chunk are lost.                             T, U, T on consecutive cycles). The RF model
+                                                                    returns the old row on a same-edge read and
+                                                                    write.
 
 R2    A watermark flush of the allocating bin freed       serious   The new reference is never the victim. A bin  bench run test=watermark,
       nothing. Below the watermark every append to an               of 8k references emits those and starts its   model/messages.m
@@ -46,14 +48,15 @@ R6    Release had a gap at the hand-off from top to       serious   The top keep
       release can pass it.                                          tracker increment (REL_LAG).
 
 R7    A core reset did not clear the bin-state RFs. A     serious   Each lane writes the empty state into all     bench run test=core_reset,
-      row can read count 13 with a stale chain, so the              128 rows after reset and each slice raises    gate-level bench runs from random
-      first append pairs a stale staged reference and               init-done. prim_ready stays low and core      starts
+      row can read count 13 with a stale chain, so the              its rows after reset and each slice raises    gate-level runs from random
+      first append pairs a stale staged reference and               init-done. prim_ready stays low and core      starts (not run yet)
       writes into an unallocated chunk. Rows 125 to 127             registers answer ERROR until all eight are
       were never written, and slices leave reset after              set.
       the top.
 
 R8    Clock gates stopped the synchronous reset. An       serious   The clock-gate wrapper ORs its domain's       bench run test=core_reset,
-      input FIFO's gate is shut during reset, its                   reset into the enable.                        four-state reset simulation
+      input FIFO's gate is shut during reset, its                   reset into the enable.                        four-state reset simulation (not
+                                                                                                                  run yet)
       pointers keep stale entries and the top's credits
       overrun it, and a stale write-queue entry later
       lands in a reallocated chunk.
@@ -68,14 +71,16 @@ R10   The prim_rate_pct workload could not pass the east  serious   The workload
       carry 32 references against four per cycle out, so            on average and CAP a multiple of four. The
       the rate falls to 12.5% once storage fills.                   bound 4 / R is stated.
 
-R11   Three lanes cannot be built. 500 tiles over three   serious   LANES is 2 or 4, and with 2 each lane owns    slice placement run (synthesis
-      lanes need 167 rows per lane against 128, and four            two RFs.                                      counts at LANES = 4 and 2)
+R11   Three lanes cannot be built. 500 tiles over three   serious   LANES is 2 or 4, and with 2 each lane owns    slice synthesis at LANES = 4 and
+      lanes need 167 rows per lane against 128, and four            two RFs. LANES = 4 synthesized above the      2, slice placement run
+      RFs cannot give three lanes private ports.                    slice ceiling, so LANES = 2 is built.         slice-place-2
       RFs cannot give three lanes private ports.
 
-R12   The top's 260 ps clock share did not reach the      serious   Top 320 ps, slice 260 ps, 580 ps in all, on   top floorplan run
-      farthest slice. About 618 um from the west port               an M6 trunk with a non-default rule and the
-      takes 244 ps on M6 at SS and about 300 ps on M4 or            slice clock pin at the centre of its port
-      M5, plus the port driver.                                     edge.
+R12   The top's 260 ps clock share did not reach the      serious   An M6 trunk with a non-default rule and the   trial trunk on the top floorplan
+      farthest slice. About 618 um from the west port               slice clock pin at the centre of its port     (not run yet)
+      takes 244 ps on M6 at SS and about 300 ps on M4 or            edge. With the built slice outline the top
+      M5, plus the port driver.                                     takes 330 ps and the slice 260 ps, 590 ps in
+                                                                    all.
 
 M1    CAP at its ends. An equality compare never caps at  minor     The compare is count >= CAP after the         bench run test=cap_limits
       CAP 0, at 1024 or more, or after CAP is written               append, with CAP held to 1 to 1023.
@@ -83,9 +88,9 @@ M1    CAP at its ends. An equality compare never caps at  minor     The compare 
       are lost.
 
 M2    Simultaneous grants passed the watermark. With 3    minor     The check is free count below WATERMARK +     model/messages.m,
-      free chunks, WATERMARK 1 and three lanes                      LANES, with prefetched chunks counted as      bench run test=watermark
-      allocating, each lane sees 2 and the list empties             free.
-      with no flush pending.
+      free chunks, WATERMARK 1 and three lanes                      2*LANES, with prefetched chunks counted as    bench run test=watermark
+      allocating, each lane sees 2 and the list empties             free, because each lane holds two prefetched
+      with no flush pending.                                        chunks that no other lane can use.
 
 M3    The configuration handshake broke under a reset of  minor     Each side waits for the other's synchronized  bench run test=fabric_reset,
       one domain. A fabric reset during a write left the            reset status, and after a core reset the      bench run test=core_reset
@@ -94,14 +99,16 @@ M3    The configuration handshake broke under a reset of  minor     Each side wa
 
 M4    Bank queues that accept one write per cycle cap     minor     Each lane queues up to three row writes, and  bench run test=append_burst
       appends at about 67%, since chunks allocated                  each bank takes one write per cycle from the
-      together send two or four writes to one bank in a             lane queue heads, full queues first, so
-      cycle.                                                        bursts to one bank wait in the lanes.
+      together send two or four writes to one bank in a             lane queue heads, lanes holding two or more
+      cycle.                                                        writes first, so bursts to one bank wait in
+                                                                    the lanes.
 
-M5    Input FIFOs sized by the credit loop take 2,000 to  minor     Both are in the cell budget of the            utilization script, slice placement
-      3,000 flops a slice, and SRAM input hold may take             specification, and utilization is measured    run
+M5    Input FIFOs sized by the credit loop take 2,000 to  minor     Both are in the cell budget of the            slice floorplan check, slice
+      3,000 flops a slice, and SRAM input hold may take             specification, and utilization is measured    placement run slice-place-2 (53%)
       thousands of buffers, so 53% may not hold.                    on the final database.
 
-M6    A 30 um spine is about 82% full, and the top's      minor     The spine is about 40 um, and bumps are       top floorplan run, signoff ir
+M6    A 30 um spine is about 82% full, and the top's      minor     The spine is about 40 um, and bumps are       top floorplan and signoff ir at the
+                                                                                                                  top (not run yet)
       1.9% IR share holds only if bumps are modelled by             pad-area sources on the M9 straps.
       their pad area.
 ====  ==================================================  ========  ============================================  ====================================

@@ -40,7 +40,8 @@ Port                Dir  Width  Edge        Description
 
 Both resets are synchronized inside the binner, and every register is reset
 synchronously. A reset must be held low for at least 8 cycles of its own clock
-with that clock running.
+with that clock running. It takes effect at the fourth rising edge of its clock after
+the port falls and is released at the third rising edge after the port rises.
 
 2.2 Primitive input
 -------------------
@@ -115,7 +116,8 @@ Port                Dir  Width  Clock      Description
 ==================  ===  =====  =========  ===================================================
 
 With ``scan_en`` low, ``scan_in`` is ignored and ``scan_out`` has no function. Until
-the chains are stitched in the flow, ``scan_out`` is tied to 0.
+the chains are stitched in the flow, slices k and k+4 both take ``scan_in[4k+3:4k]``,
+``scan_in[16]`` is unused and ``scan_out`` is tied to 0.
 
 2.7 Valid and ready
 -------------------
@@ -359,7 +361,8 @@ Offset  Name          Access  Domain   Reset       Content
 The fabric-domain registers take their reset values from a fabric reset. The
 core-domain status and counters (STATUS, SEQ_EXPECTED and the three counts) take
 theirs from a core reset. CAP, WATERMARK and RELEASE_SPAN read back the fabric copy,
-which a fabric reset returns to the values above. ``idle`` is 1 when no word is being
+which a fabric reset returns to the values above. INIT is a synchronized view of the
+slices' flags, so it can rise a few cycles after ``prim_ready``. ``idle`` is 1 when no word is being
 binned and no beat is being formed or waiting to leave. References stored in bins do
 not clear it.
 
@@ -369,25 +372,31 @@ not clear it.
 The offset is decoded from ``ahb_haddr[11:2]``, and the other address bits and
 ``ahb_hsize`` are not decoded. The responses are listed in the following table.
 
-===================================================  =======================================
-Access                                               Response
-===================================================  =======================================
-Read of a fabric register                            OKAY, no wait state
-Read of a core register, INIT = 1                    OKAY after wait states, a snapshot
-Write of CAP, WATERMARK or RELEASE_SPAN, INIT = 1    OKAY, no wait state, handshake starts
-Write of 1 to STATUS bit 0, INIT = 1                 OKAY, no wait state, handshake starts
-Write of a read-only register                        OKAY, no effect
-Any access to a core register, INIT = 0              ERROR
-Any access to an offset of 0x28 or above             ERROR
-IDLE or BUSY transfer, or ``ahb_hsel`` low           OKAY, no wait state, no effect
-===================================================  =======================================
+=========================================================  ==================================
+Access                                                     Response
+=========================================================  ==================================
+Read of ID or INIT                                         OKAY, no wait state
+Read of CAP, WATERMARK or RELEASE_SPAN, INIT = 1           OKAY, no wait state, fabric copy
+Read of STATUS, SEQ_EXPECTED or a count, INIT = 1          OKAY after about 5 wait states,
+                                                           a fresh snapshot
+Write of CAP, WATERMARK or RELEASE_SPAN, INIT = 1          OKAY, no wait state, handshake
+                                                           starts
+Write of 1 to STATUS bit 0, INIT = 1                       OKAY, no wait state, handshake
+                                                           starts
+Write of 0 to STATUS bit 0, INIT = 1                       OKAY, no effect
+Write of a read-only register                              OKAY, no effect
+Any access to a core register during a core reset or       ERROR
+while INIT reads 0
+Any access to an offset of 0x28 or above                   ERROR
+IDLE or BUSY transfer, or ``ahb_hsel`` low                 OKAY, no wait state, no effect
+=========================================================  ==================================
 
 ERROR is the two-cycle AHB-Lite response, with ``ahb_hresp`` high in both cycles and
 ``ahb_hreadyout`` low in the first. A write that starts a handshake carries it to the
 core domain, and any access that follows waits with ``ahb_hreadyout`` low until that
-handshake ends. A status snapshot is at most 16 core cycles old when the read's
-data phase ends, so a read taken after 64 quiet core cycles returns exact values.
-``ahb_hrdata`` is defined only in the final cycle of an OKAY read.
+handshake ends. A status read requests its snapshot in the core domain after its
+address phase, so the values are never older than the read. ``ahb_hrdata`` is
+defined only in the final cycle of an OKAY read.
 
 8. Resets
 =========
@@ -403,10 +412,12 @@ fourth rising edge of ``core_clk`` after ``core_rst_n`` falls, and ``prim_ready`
 transfer of the old state, and a generation cut short by the reset is not completed.
 
 After the reset ends, every slice writes the empty state into every bin and then
-reports that it is initialized. Meanwhile the fabric side sends the whole
-configuration to the core again. ``prim_ready`` rises only after all eight slices are initialized
-and that configuration has arrived, within 400 core cycles after the reset ends
-when the fabric domain is out of reset and ``fabric_clk`` runs.
+reports that it is initialized, about 261 cycles after the slice leaves reset.
+Meanwhile the fabric side sends the whole configuration to the core again. Until it
+arrives, the core copies of CAP, WATERMARK and RELEASE_SPAN hold their reset values.
+``prim_ready`` rises only after all eight slices are initialized and that
+configuration has arrived, within 400 core cycles after ``core_rst_n`` rises when the
+fabric domain is out of reset and ``fabric_clk`` runs.
 
 The values seen at the ports while the core reset is asserted and in the first cycle
 after it ends are listed in the following table.
@@ -428,9 +439,13 @@ A fabric reset returns the AHB-Lite registers to their reset values and abandons
 handshake in flight. The core keeps the configuration it holds until the next write,
 so CAP, WATERMARK and RELEASE_SPAN may read back other values than the core uses.
 Binning, the east port and ``release_seq`` are not disturbed. While the fabric reset
-is asserted, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and transfers are
-ignored. In the first cycle after it ends, an access is decoded normally and a
-configuration register reads its reset value.
+is in effect, ``ahb_hresp`` is OKAY and transfers are ignored. The reset stays in
+effect until the third rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises. A
+transfer whose address phase falls in that interval, such as one in the first cycle
+after ``fabric_rst_n`` rises, is held with ``ahb_hreadyout`` low until the reset
+ends. It is then decoded and completes normally, and a configuration register reads
+its reset value. A transfer held while the reset stays asserted is dropped after at
+most four wait states and completes OKAY with no effect.
 
 8.3 Power-up
 ------------
@@ -473,8 +488,8 @@ Beat of a later frame and an end-of-frame beat             The end-of-frame beat
 CAP written below a bin's count                            The bin is emitted at its next append
 Configuration write during traffic                         Takes effect in each slice at some
                                                            cycle between the write's data phase
-                                                           and the end of its handshake, and
-                                                           slices may differ
+                                                           and two cycles after the end of its
+                                                           handshake, and slices may differ
 Access while a configuration write's handshake is open     Waits with ``ahb_hreadyout`` low
 Write of 1 to ``seq_error`` as an error occurs             The bit may end set or clear
 Core reset during a configuration write                    The core receives the fabric copy,
@@ -485,7 +500,9 @@ Fabric reset during a configuration write                  The core keeps either
 Word offered in the first cycle after a core reset         Not accepted, ``prim_ready`` is 0
 AHB access in the first cycle after a core reset           Fabric register OKAY, core register
                                                            ERROR
-AHB access in the first cycle after a fabric reset         Decoded normally, reset values read
+AHB access in the first cycle after a fabric reset         Waits with ``ahb_hreadyout`` low
+                                                           until the reset ends, then decoded
+                                                           normally, reset values read
 Configuration access during initialization                 ERROR, nothing is stored
 =========================================================  ========================================
 
@@ -522,8 +539,9 @@ Column  FRONT_DEPTH
 ----------
 
 The slice (``binner_slice``) is the hardened partition, placed eight times. Every
-slice port is registered at the slice edge in both directions, and all ports face
-the spine. The ports are listed in the following table.
+slice port except ``fl_ready`` is registered at the slice edge in both directions,
+and all ports face the spine. ``fl_ready`` steers the output stage directly. The
+ports are listed in the following table.
 
 ==========================  ===  =====  ======================================================
 Port                        Dir  Width  Description
@@ -556,21 +574,27 @@ Port                        Dir  Width  Description
 ----------
 
 The broadcast input has no ready. The top sends a word only while it holds a credit
-for the slice. After a core reset the top holds FIFO_DEPTH credits for each slice, and
-each ``bc_credit`` pulse returns one. The slice's input FIFO holds FIFO_DEPTH words.
+for the slice. After a core reset the top holds FIFO_DEPTH (12) credits for each
+slice, and each ``bc_credit`` pulse returns one. The slice's input FIFO holds
+FIFO_DEPTH words. A word accepted at the west port in cycle t reaches the slice port
+of column k in cycle t + 3 + k, and a ``bc_credit`` pulse of column k in cycle c can be
+spent in cycle c + k + 2. The slice ignores ``bc_data`` bits [255:248] and [31] and
+the pixel bits below the tile size (bits [4:0] of each bounding-box field).
 
 ``fl_valid``, ``fl_ready`` and ``fl_data`` follow the valid and ready rule of section
-2.7 at the slice ports. A marker is the word tile 4095, generation 0 and four zero
+2.7 at the slice ports, and ``fl_data`` holds no defined value while ``fl_valid`` is
+low. A marker is the word tile 4095, generation 0 and four zero
 slots, and the slice sends it after the last beat of a frame-end drain. The slice
 sends beats in order, and ``fl_retire`` returns one pulse for each of them in the
 same order. The slice may have at most 16 beats sent and not yet retired.
 
 ``rel_seq`` is valid only while ``rel_empty`` is 0. A word taken on ``bc_valid`` in
 cycle t is included in ``rel_empty`` and ``rel_seq`` from cycle t + REL_LAG on, with
-REL_LAG = 6. A reference leaves the needed set of the slice no earlier than its
+REL_LAG = 3. A reference leaves the needed set of the slice no earlier than its
 ``fl_retire`` pulse.
 
 ``cfg_cap``, ``cfg_watermark`` and ``cfg_release_span`` change only at a core reset
-and in the cycle in which a configuration handshake delivers them, and the slice
-takes them in any later cycle. ``st_init_done`` is low while the slice is in reset and rises once every
-bin-state row has been written empty.
+and in the cycle in which a configuration handshake delivers them. A change of
+``cfg_cap`` or ``cfg_watermark`` takes effect two cycles after it reaches the slice
+port. ``st_init_done`` is low while the slice is in reset and rises once every bin-state
+row has been written empty, about 261 cycles after the slice leaves reset.

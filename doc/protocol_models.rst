@@ -21,7 +21,8 @@ Model                  Scope                                               State
 model/messages.m       Messages between lanes, bank queues, allocator,     10,492,381    137 s
                        flush engine, merge, live tracker and release
 model/lane_pipeline.m  Lane stages U0 to U3, RF timing, stalls, the bank   244,183       5 s
-                       queue and its read forwarding, cycle by cycle
+                       queue and a flush read behind queued writes,
+                       cycle by cycle
 =====================  ==================================================  ============  =========
 
 The run times are for two threads on the development machine. Each run is limited
@@ -122,8 +123,14 @@ following parts of the design.
 
 * One descriptor FIFO of two entries serves both lanes. The specification has
   one FIFO per lane served in round-robin order.
-* The chunk prefetch is folded into the grant. Prefetched chunks count as free in
-  the watermark compare, so the compare is unchanged.
+* The chunk prefetch is folded into the grant, and the lanes compare against
+  ``WATERMARK + LANES``. In the RTL each lane holds two prefetched chunks that no
+  other lane can use, and with that margin free chunks can be stranded in the other
+  lanes' prefetch with no flush pending. The RTL therefore compares against
+  ``WATERMARK + 2*LANES``. The stranding lies outside this model and is covered by
+  the testbench run watermark.
+* The bank queue hands a queued write to a flush read of the same row. The RTL holds
+  the read until the write has landed instead. Both return the newest write.
 * A bank queue holds one write and drains only when the next write to its bank
   arrives, which is the latest that the hardware could drain it. Chunks are one row
   and beats carry two references, so the chain walk reads one chunk per beat.
@@ -151,7 +158,7 @@ U0     Holds the row. The RF read is taken at the edge that moves U0 into U1
 U1     Merges the read data with U2, then U3, then the RF data, and computes the next
        state. While held, it captures the merged state
 U2     Writes the RF at the edge, and sends a row write to the bank queue
-U3     Holds the last written row and state, also across stalls
+U3     Holds the last written row and state
 =====  =================================================================================
 
 The RF returns the old row when one row is read and written at the same edge. Bin
@@ -165,7 +172,8 @@ cycle that issues the final walk write.
 The bank queue holds two writes in front of a single-port bank. A flush read takes
 the port and blocks the drain for that cycle. It returns the newest queued write to
 its row, or else the SRAM row, and must equal the number of writes queued for that
-row before the edge.
+row before the edge. The RTL holds such a read until the write has landed, which
+returns the same data.
 
 3.2 Size and properties
 -----------------------
@@ -212,7 +220,8 @@ No.  Decision
 4    A row write enters its bank queue no later than the descriptor that covers it
      enters the descriptor FIFO.
 5    The free count that the lanes compare is a register loaded every cycle, and each
-     lane takes at most one grant per load.
+     lane takes at most one grant per load. The RTL adds two chunks a lane to the
+     watermark for the prefetch (section 2.4).
 6    The top drops its own copy of a primitive only in the cycle in which a slice
      report that includes the primitive is loaded into the release minimum.
 7    A cap hit takes no chunk. The new reference travels in the descriptor as the
@@ -223,7 +232,8 @@ No.  Decision
      when it resumes. With this in place the model also passes when U3 follows U2
      every cycle, so U3 need not be held across stalls.
 10   The reset walk writes through U2, so U3 holds the final walk write.
-11   A flush read of a row with queued writes returns the newest one.
+11   A flush read of a row with queued writes returns the newest one. The RTL meets
+     this by holding the read while a write to the row is pending.
 ===  ==============================================================================
 
 5. Counterexamples

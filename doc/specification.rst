@@ -27,12 +27,12 @@ Process                 ASAP7, yield-approved cell list (section 2)
 Core clock              800 MHz (1.25 ns)
 Fabric clock            400 MHz (2.5 ns), asynchronous to the core
 Primitive input         One 256-bit word per cycle
-Appends                 LANES = 4 per slice per cycle
+Appends                 LANES = 2 per slice per cycle
 Flush output            One 144-bit beat of four references per cycle
 Tiles                   80 x 50 = 4,000 in a 4,096-entry tile space
 Slices                  8, each with 14 SRAM macros (112 in all)
-Cells                   About 220,000 (8 x 26,000 in slices, 12,000 at the top)
-Top outline             About 690 x 322 um, slice about 160 x 135 um
+Cells                   About 335,000 (8 x 38,910 in slices, 23,844 at the top)
+Top outline             About 805 x 371 um, slice 188.7 x 159.6 um
 ======================  ======================================================
 
 2. Cell list
@@ -75,29 +75,34 @@ and fails on any instance outside it.
 
 The screen holds 80 x 50 tiles. Tile (x, y) has the identifier ``y*80 + x`` and
 belongs to slice ``(x mod 4) + 4*(y mod 2)``. Inside its slice the tile has the local
-coordinates ``lx = x/4`` (0 to 19) and ``ly = y/2`` (0 to 24). It is updated by lane
-``(lx + 2*ly) mod 4`` at bin-state row ``5*ly + lx/4`` (0 to 124). The slice column
-is ``x mod 4``, and column k holds slices k and k+4. Some examples follow.
+coordinates ``lx = x/4`` (0 to 19) and ``ly = y/2`` (0 to 24). The slice column is
+``x mod 4``, and column k holds slices k and k+4.
 
-============  =======  =====  ====  ====  ====  ====
-Tile (x, y)   Tile id  Slice  lx    ly    Lane  Row
-============  =======  =====  ====  ====  ====  ====
-(0, 0)        0        0      0     0     0     0
-(5, 3)        245      5      1     1     3     5
-(79, 49)      3999     7      19    24    3     124
-============  =======  =====  ====  ====  ====  ====
+LANES is a parameter of the slice, built as 2. The tile is updated by lane
+``(lx + ly) mod 2`` as bin ``10*ly + lx/2`` (0 to 249) of that lane. Each lane owns
+two 128x64 RFs, and bin b lives in RF ``b mod 2`` at row ``b/2``. Some examples
+follow.
 
-Any 2x2 window of local tiles reaches four different lanes, so the coverage test
-hands one window per cycle to the four lanes without a conflict. Each lane holds 125
-of the 128 rows of its bin-state RF, and rows 125 to 127 are never used. A 2x2 window
-of local tiles spans an 8x4 block of screen tiles, so a primitive of that size gives
-four appends to every slice.
+============  =======  =====  ====  ====  ====  ====  ====  ====
+Tile (x, y)   Tile id  Slice  lx    ly    Lane  Bin   RF    Row
+============  =======  =====  ====  ====  ====  ====  ====  ====
+(0, 0)        0        0      0     0     0     0     0     0
+(5, 3)        245      5      1     1     0     10    0     5
+(79, 49)      3999     7      19    24    1     249   1     124
+============  =======  =====  ====  ====  ====  ====  ====  ====
 
-LANES is a parameter of the slice, built as 4. The value 2 is also legal, and three
-lanes are not built because 500 tiles over three lanes need 167 rows against 128 and
-four RFs cannot give three lanes private ports. With two lanes, a tile goes to lane
-``(lx + ly) mod 2``, each lane owns two RFs, and appends per cycle follow the lane
-count.
+Two neighbouring local tiles in a row always reach both lanes, so the coverage test
+hands one pair (a 2x1 window) per cycle to the two lanes without a conflict. Each RF
+holds 125 bins in its 128 rows, and rows 125 to 127 are never used. A 2x2 window of
+local tiles spans an 8x4 block of screen tiles, gives four appends to every slice
+and takes two cycles.
+
+The value 4 is also legal. A tile then goes to lane ``(lx + 2*ly) mod 4`` at row
+``5*ly + lx/4`` of that lane's single RF, and a 2x2 window is issued per cycle.
+Three lanes are not built because 500 tiles over three lanes need 167 rows against
+128 and four RFs cannot give three lanes private ports. LANES = 4 is above the slice
+cell ceiling (section 11.1), so LANES = 2 is built, and appends per cycle follow the
+lane count.
 
 4. Slice
 ========
@@ -114,9 +119,9 @@ Unit                Function                                              Memori
                     credit return
 ``coverage``        Bounding box and three edge tests on one 2x2 window
                     of local tiles per cycle, incremental edge stepping
-``update_lane``     Read-modify-write of the 64-bit bin state, bypass     One 128x64 RF each
+``update_lane``     Read-modify-write of the 64-bit bin state, bypass     Two 128x64 RFs each
                     at distances 1 to 3, cap and watermark detection,
-                    LANES copies
+                    LANES (2) copies
 ``bank_queue``      Write arbiter and read port of one bin-store bank or  One 256x64 SRAM each
                     link SRAM, 8 copies for the banks
 ``chunk_alloc``     Free-chunk prefetch, bump allocation of unused        Two 256x32 SRAMs
@@ -168,7 +173,7 @@ Chunk links          ``fakeram7_256x32``     2      256 x 32    Next chunk of a 
 ===================  ======================  =====  ==========  ==================================
 
 After reset the allocator hands out chunks 0 to 511 from a bump pointer, and after
-that from the free list. It keeps one prefetched chunk for each lane, so an append
+that from the free list. It keeps two prefetched chunks for each lane, so an append
 that needs a chunk never waits for a link read. An emptied chain is spliced onto the
 free list in one link write (``link[tail]`` takes the old free head, and the free head
 becomes the chain's head). The free count includes the prefetched chunks.
@@ -178,17 +183,17 @@ becomes the chain's head). The free count includes the prefetched chunks.
 
 Each lane queues its row writes in a three-entry queue, and the head of the queue
 requests the bank of its row. Each bank takes one write per cycle through its
-``bank_queue``, which grants the lanes whose queues are full first and the others in
-round-robin order. Chunks allocated in the same cycle can map rows of several lanes
-to one bank, and the lane queues absorb that burst while appends go on. A lane
-stalls only when its queue is full. Writes from different lanes always address
+``bank_queue``, which grants the lanes that hold two or more queued writes first and
+the others in round-robin order. Chunks allocated in the same cycle can map rows of
+both lanes to one bank, and the lane queues absorb that burst while appends go on. A
+lane stalls only when its queue is full. Writes from different lanes always address
 different rows, because a chunk belongs to one bin and a bin to one lane.
 
-A write takes the bank's port before a flush read. A flush read also waits while a
-write to its row is queued in any lane, so a read always returns the newest data and
-a chain is read out completely, with all its writes landed, before its chunks can be
-reused. The link SRAMs use the same arbiter for the lanes' link writes and the
-allocator's splice.
+A write takes the bank's port before a flush read. A flush read of a row waits while
+a write to that row is pending in any lane. There is no forwarding, so a flush read
+always returns the newest data, and a chain is read out with all its writes landed
+before its chunks can be reused. The link SRAMs work the same way, with one arbiter
+for the lanes' link writes and the allocator's splice.
 
 4.5 Lane pipeline
 -----------------
@@ -203,17 +208,19 @@ U0       Issues the RF read of the bin's row
 U1       Takes the read data, replaces it with the newest in-flight state for the same row,
          computes the next state, and decides cap and watermark hits
 U2       Writes the next state into the RF, and queues row and link writes
-U3       Holds the last written row and state, also across stalls
+U3       Holds the last written row and state
 =======  ===================================================================================
 
 The RF returns the old row when one row is read and written at the same edge. U1
 therefore compares its row against U2 and U3 and takes the newer match. An update to
 the same bin at distance 1 finds its predecessor in U2, at distance 2 in U3, and at
-distance 3 in the RF itself, which was written one edge before the read. A stalled
-U1 captures its merged state in every cycle of the stall and uses it when it
-resumes, because U3 moves on to other rows meanwhile. The reset walk writes through
-U2, so U3 also holds the final walk write for the first update after reset. The update loop (compare, bypass select, count, cap compare and
-next-state select) is the critical path of the slice and lies beside the RFs.
+distance 3 in the RF itself, which was written one edge before the read. U3 follows
+U2 also while U1 is stalled, so a U1 held by a stall keeps its resolved (merged)
+state and uses it when it resumes. Updates to bins T, U and T on consecutive cycles
+with a stall would otherwise lose the first T update. The reset walk writes through
+U2, so U3 also holds the final walk write for the first update after reset. The
+update loop (compare, bypass select, count, cap compare and next-state select) is
+the critical path of the slice and lies beside the RFs.
 
 A lane stalls on a full descriptor FIFO, a full write queue, a link write not yet
 accepted, or a missing prefetched chunk. The descriptor is written into the FIFO by
@@ -237,10 +244,12 @@ state.
 -------------
 
 A watermark hit is an allocation made while the free count, prefetched chunks
-included, is below ``WATERMARK + LANES``. Up to LANES allocations can be granted in
-one cycle, and each sees the same free count, so the extra LANES keeps the list from
-emptying without a flush pending. WATERMARK is at least 1, so a stalled lane always
-has a flush pending that will release it. The new reference is never the victim.
+included, is below ``WATERMARK + 2*LANES``. Each lane can hold two prefetched chunks
+that no other lane can use, so a margin of one chunk a lane can leave every free
+chunk stranded in the other lanes' prefetch with no flush pending. Takes still in
+flight are counted out of the free count. WATERMARK is at least 1, so a stalled lane
+always has a flush pending that will release it. The new reference is never the
+victim.
 
 * When the allocating bin holds whole chunks (count 8k with k of 1 or more), those 8k
   references are emitted as generation g, and the new reference starts generation
@@ -272,21 +281,24 @@ and for each it keeps the epochs of its references for the live tracker.
 ======================
 
 A frame-end command is broadcast like a primitive. When every earlier primitive of
-the slice is binned, each lane walks all its rows through the same pipeline and
+the slice is binned, each lane walks all 256 rows of its two RFs through the same pipeline and
 emits every bin that holds a reference, with the next generation. The walk passes
-down each lane's operation queue like an append, so later primitives wait behind it.
-When every lane has delivered the walk's last descriptor and the last beat has left,
-the flush engine sends a marker (tile 4095, generation 0, no valid reference).
+down each lane's operation queue like an append. After a frame-end command the
+coverage unit sends nothing more to the lanes until the marker is queued, so later
+primitives wait behind the walk. When every lane has delivered the walk's last
+descriptor and the last beat has left, the flush engine sends a marker (tile 4095,
+generation 0, no valid reference). The marker follows at least 256 cycles after the
+frame-end word reaches the lanes, which is the length of the walk.
 
 The merge has one node per column, and the nodes are chained along the spine to the
-east port register. Node k serves up to 2k generations from the node before it and
-then one from each of its own two slices, so every slice gets an equal share of the
-east port under full load. Each slice output and each link has a two-entry buffer,
-so the ready signals can come from registers. A node switches source only after a beat
-with a last flag or a marker, so the beats of one generation stay together, and
-each slice's beats keep their order. Because a tile belongs to one slice and each
-slice emits its bins' generations in order, each tile's generations leave the east
-port in order without a search.
+east port register. Node k takes up to 2k generations from the node before it, then
+one from slice k and one from slice k+4, and skips a source that has nothing to
+send. Every slice therefore gets an equal share of the east port under full load.
+Each slice output enters the merge through a two-entry buffer, so ``fl_ready`` comes
+from a register at full rate. A node switches source only after a beat with a last flag or a marker, so the beats of
+one generation stay together, and each slice's beats keep their order. Because a
+tile belongs to one slice and each slice emits its bins' generations in order, each
+tile's generations leave the east port in order without a search.
 
 The merge absorbs the markers. It holds the later beats of every slice that has sent
 its marker until all eight have arrived. The eighth marker leaves the east port as
@@ -312,18 +324,19 @@ Each slice reports ``rel_seq`` as the oldest of its floor, its oldest live epoch
 its oldest unfinished primitive, and ``rel_empty`` when it has none. A primitive stays
 unfinished from its arrival until the tracker has counted its last append. A word
 taken on the broadcast input in cycle t is included in the report from cycle
-t + REL_LAG, with REL_LAG = 6.
+t + REL_LAG, with REL_LAG = 3.
 
 6.2 Top minimum
 ---------------
 
-The top keeps every accepted primitive in its own minimum until the slices' reports
-are known to include it, which is the broadcast delay to its column plus REL_LAG plus
-the report's register stages. ``release_seq`` is the wrap-aware minimum, relative to
-the newest accepted sequence number, of these primitives and of the reports of the
-slices that are not empty. With nothing live it is the newest accepted number plus 1.
-The output therefore never rises above a live reference or an unfinished primitive.
-``release_seq`` and the expected sequence number hold their values through a core
+The top keeps every word that it issues to the broadcast in its own minimum for 11
+cycles after issue. That covers the broadcast delay to the farthest column, REL_LAG
+and the register stages of the report. A hold of 9 cycles is too short and lets the
+release pass an unbinned primitive. ``release_seq`` is the wrap-aware minimum,
+relative to the newest accepted sequence number, of these words and of the reports
+of the slices that are not empty. With nothing live it is the newest accepted number
+plus 1. The output therefore never rises above a live reference or an unfinished
+primitive. ``release_seq`` and the expected sequence number hold their values through a core
 reset and are loaded from the first primitive accepted after it.
 
 6.3 Release span
@@ -345,13 +358,16 @@ and RELEASE_SPAN. A configuration write is carried to the core by a request and
 acknowledge handshake through two-flop synchronizers, with the whole configuration
 held stable on the crossing bus until the acknowledge returns. The core registers
 the values and drives them to the slices as ``cfg_*``, which change only when a
-handshake delivers them. Status and counters come back to the fabric by a second
-handshake, so a status read may take wait states.
+handshake delivers them. A change of ``cfg_cap`` or ``cfg_watermark`` takes effect
+two cycles after it reaches the slice port. A status read takes a fresh snapshot of the status and counters through
+a second handshake and waits for it.
 
 Each side of the configuration handshake waits until the other side's synchronized
 reset status shows it out of reset and idle, so a reset of one side never leaves a
 stale acknowledge for the next write. After a core reset the fabric side sends the
-whole configuration again before ``prim_ready`` rises. The configuration is meant to
+whole configuration again before ``prim_ready`` rises. Until that resend arrives, the
+core copies of CAP, WATERMARK and RELEASE_SPAN hold their reset values. The
+configuration is meant to
 be written while the binner is idle. A write during traffic takes effect in each
 slice at some cycle within its handshake, and bins already above a lowered CAP are
 emitted at their next append.
@@ -366,13 +382,14 @@ pipelined distribution register, so the slices leave reset a few cycles after th
 top. The clock-gate wrapper ORs its domain's reset into the enable, so gated
 registers such as the input FIFOs and write queues see the reset.
 
-A reset of the core domain alone clears all binning state. After it each lane writes
-the empty state into all 128 rows of its RF, rows 125 to 127 included, and the
-allocator restarts its bump pointer. Each slice then raises ``st_init_done``. Until
-all eight flags are set and the configuration has been sent again, ``prim_ready`` and
+A reset takes effect at the fourth clock edge after its port falls and is released
+three edges after the port rises. A reset of the core domain alone clears all
+binning state. After it each lane writes the empty state into all 256 rows of its
+two RFs, unused rows included, and the allocator restarts its bump pointer. Each slice then
+raises ``st_init_done``, about 261 cycles after the slice leaves reset. Until all
+eight flags are set and the configuration has been sent again, ``prim_ready`` and
 ``flush_valid`` are low and an AHB access to a core-domain register ends with an
-ERROR response. Initialization takes 128 cycles for the rows, plus the
-synchronizers and the handshake.
+ERROR response. ``prim_ready`` rises within 400 cycles after ``core_rst_n`` rises.
 
 A reset of the fabric domain alone returns the AHB registers to their reset values
 and abandons a handshake in flight. The core keeps its last configuration until the
@@ -404,13 +421,16 @@ k/4 + 4. Chain 16 holds the fabric-domain flops. Clock gates are wrappers around
 ICG cell with its test enable on ``scan_en``. They gate the broadcast stages, the input
 FIFOs, the write queues and idle lanes.
 
+Until the chains are stitched, slices k and k+4 both take ``scan_in[4k+3:4k]``,
+``scan_in[16]`` is unused and ``scan_out`` is tied to 0.
+
 10. Floorplan
 =============
 
 10.1 Top
 --------
 
-The top outline is about 690 x 322 um. The lower row holds slices 0 to 3 in R0, from
+The top outline is about 805 x 371 um (section 11.4). The lower row holds slices 0 to 3 in R0, from
 west to east, and the upper row holds slices 4 to 7 mirrored about the x axis, so
 every slice's port edge faces the spine. The spine is a horizontal band of about
 40 um between the rows. It holds all top logic, the west and east port registers,
@@ -434,11 +454,11 @@ tracks and 625 M6 tracks, against about 82% use of a 30 um band.
 10.2 Slice
 ----------
 
-The slice outline is about 160 x 135 um (section 11.3). In R0 the port edge is the
+The slice outline is 188.7 x 159.6 um (section 11.3). In R0 the port edge is the
 north edge, and the clock pin is at its centre. The eight bin-store banks stand in a
 row along the south edge, in pairs whose pin edges face a shared routing channel (MY
 on the left, R0 on the right). Channels too narrow for tapped rows are placement
-blockages. The four bin-state RFs stand in the middle band, each beside its lane, and
+blockages. The four bin-state RFs stand in the middle band, two beside each lane, and
 the two link SRAMs beside the allocator. The input FIFO, coverage test, live tracker
 and flush output lie in the north band next to the ports. Macros sit flush with the
 core edge or leave rows of at least 14 um for taps. The floorplan script finds macros
@@ -450,8 +470,8 @@ by master name and places them from computed coordinates.
 11.1 Cell counts
 ----------------
 
-The slice cell count is estimated by unit below. A flop counts as one cell, and
-repair buffers are counted apart.
+The slice was planned at 26,000 cells by the unit estimate below. A flop counts as
+one cell, and repair buffers are counted apart.
 
 ======================================  ========  ===================================================
 Unit                                    Cells     Basis
@@ -468,46 +488,39 @@ Hold and repair buffers                 2,800     SRAM input hold and long-net r
 Total                                   26,000
 ======================================  ========  ===================================================
 
-The top cell count is estimated below.
+Synthesis in the ORFS flow with the approved cell list at the slow corner, before
+scan insertion and repair, gives the counts below. The locked ceilings are 52,000
+cells for a slice and 24,000 for the top.
 
-======================================  ========  ===================================================
-Unit                                    Cells     Basis
-======================================  ========  ===================================================
-``prim_in``                             1,300     Port register and two-entry skid buffer
-``broadcast``                           1,200     Four 257-bit stages and eight credit counters
-``flush_merge``                         3,600     Four nodes and the east port register
-``release_min``                         1,500     Pending primitives and a wrap-aware minimum tree
-``ahb_regs``                            800       Registers, handshakes, status snapshot
-``reset_sync``                          100       Synchronizers and distribution registers
-Spine repeaters and hold buffers        2,500     630 wires over up to 620 um
-Total                                   11,800
-======================================  ========  ===================================================
+==============================================================  ==========  ==========
+Synthesis                                                       Cells       Flops
+==============================================================  ==========  ==========
+Slice, LANES = 4                                                56,678      9,911
+Slice, LANES = 2                                                43,173
+Slice, LANES = 2, input FIFO trimmed, slice inputs registered   38,910
+Top, slices as black boxes                                      23,844      7,380
+==============================================================  ==========  ==========
 
-The whole binner is then 8 x 26,000 + 12,000 = 220,000 cells, against locked
-ceilings of 52,000 for a slice and 24,000 for the top. The slice has 14 SRAMs
-(4 RFs, 8 banks and 2 link SRAMs), so the top holds 112. LANES is set after the first
-synthesis to the legal value whose slice count comes nearest 26,000.
+At LANES = 4 the slice is above its ceiling, so LANES = 2 is built. The input FIFO
+keeps 227 of the 256 bits of a word, because the slice discards the reserved bits
+and the pixel bits below the tile size at its input. The top has 7.4% SLVT cells.
+Its unit estimate, with the west port register, the three-entry skid buffer of
+``prim_in`` and the broadcast stages, is about 19,000 to 24,000 cells. The
+synthesized count leaves 156 cells below the ceiling, so spine repeaters and hold
+buffers are checked against it on the placed top. The slice has 14 SRAMs (4 RFs, 8 banks and 2 link SRAMs), so
+the top holds 112. The planned and built figures are compared below.
 
-The first synthesis at the slow corner, before scan insertion and repair, gave the
-counts below. They are well above the plan, and at LANES = 4 the slice is above
-its ceiling. The largest excesses are the coverage test, the input FIFO and the
-live tracker, and these units are the first candidates for reduction.
-
-==========================================  ==========  ==========
-Slice unit                                  LANES = 4   LANES = 2
-==========================================  ==========  ==========
-``slice_in``                                9,646       9,646
-``coverage``                                10,755      9,924
-``update_lane``, all lanes                  15,631      7,984
-``flush_engine``                            5,649       4,841
-``live_tracker``                            7,954       7,853
-Allocator, bank arbiters, glue and macros   7,057       2,939
-Slice total                                 56,692      43,187
-==========================================  ==========  ==========
-
-The top, with the slices as black boxes, gave 23,844 cells, just inside its ceiling.
-The outline arithmetic of section 11.3 is repeated on the synthesized area, because
-the slice flow sizes its outline from that area at 53% utilization.
+==========================  ======================  =============================
+Item                        Planned                 Built
+==========================  ======================  =============================
+LANES                       4                       2
+Slice cells                 26,000                  38,910 (synthesis)
+Top cells                   12,000                  23,844 (synthesis)
+Binner cells                220,000                 About 335,000
+Slice outline               160 x 135 um            188.7 x 159.6 um
+Top outline                 690 x 322 um            About 805 x 371 um
+Top clock insertion share   320 ps                  330 ps
+==========================  ======================  =============================
 
 11.2 Macro area
 ---------------
@@ -526,26 +539,35 @@ Total                                      14     7,443.7
 11.3 Slice outline
 ------------------
 
-At an average of 0.15 um2 per cell, 26,000 cells take 3,900 um2. With 7,444 um2 of
-macros the placed area is 11,344 um2, and at 53% utilization the core needs
-11,344 / 0.53 = 21,404 um2. The outline is 160 x 135 um (21,600 um2, 52.5%). The
-width holds the eight banks along the south edge (8 x 16.72 = 133.8 um) with the two
-shared pin channels and the edge rows. The height holds the 42 um bank row, the
-33.6 um RF band and a north band of about 50 um for the FIFO and coverage logic. The
-utilization is measured on the final database.
+The slice flow sizes the outline from the synthesized area at 53% utilization, with
+the aspect of 1.185 that lets eight slices tile the top in two rows of four. Flops
+count at the size of their scan version, because scan insertion swaps them before
+placement. The synthesized slice at LANES = 2 has 8,118 um2 of cells, and with
+7,444 um2 of macros the core needs (8,118 + 7,444) / 0.53 = 29,362 um2. The core is
+186.57 x 157.41 um, and a margin of 1.08 um on each side for the pins gives a die of
+188.7 x 159.6 um. The width holds the eight banks along the south edge
+(8 x 16.72 = 133.8 um) with the two shared pin channels and the edge rows. The
+height holds the 42 um bank row, the 33.6 um RF band and the north band for the FIFO
+and coverage logic.
 
-The first synthesis at LANES = 4 has 7,396 um2 of logic (0.130 um2 per cell). The same
-arithmetic then gives (7,396 + 7,444) / 0.53 = 28,000 um2, about 190 x 148 um, and the
-top would grow to about 4 x 190 + 3 x 12 + 14 = 810 um by 2 x 148 + 40 + 12 = 348 um.
-At LANES = 2 the logic is 5,753 um2 and the slice about 175 x 143 um. The outline
-of section 10 holds only when the slice returns to its planned size.
+The placement of this slice at the slow corner is listed below.
+
+==========================  ==============
+Result                      Value
+==========================  ==============
+Worst setup slack           +6.9 ps
+Total negative slack        0
+Utilization                 53%
+Die                         188.7 x 159.6 um
+==========================  ==============
 
 11.4 Top outline
 ----------------
 
-Four slices and three channels give a width of 4 x 160 + 3 x 12 = 676 um, and 7 um
-at each end for the port pins and rings makes 690 um. Two slice rows and the spine
-give a height of 2 x 135 + 40 = 310 um, and 6 um at each edge makes 322 um.
+Four slices and three channels give a width of 4 x 188.7 + 3 x 12 = 790.8 um, and
+7 um at each end for the port pins and rings makes about 805 um. Two slice rows and
+the spine give a height of 2 x 159.6 + 40 = 359.2 um, and 6 um at each edge makes
+about 371 um. The aspect is 2.2:1.
 
 11.5 Input FIFO depth
 ---------------------
@@ -567,22 +589,25 @@ Credit counter and its non-zero flag                   1
 Total                                                  12
 =====================================================  ======
 
-FIFO_DEPTH is therefore 12, and the top's credit counters reset to 12. The FIFO holds
-12 x 256 = 3,072 flops in each slice, which is the largest single item of the slice
-cell budget.
+FIFO_DEPTH is therefore 12, and the top's credit counters reset to 12. A
+``bc_credit`` pulse of column k in cycle c can be spent in cycle c + k + 2. The FIFO
+holds 12 x 227 = 2,724 flops in each slice, which is the largest single item of the
+slice cell budget.
 
 11.6 Clock insertion and skew
 -----------------------------
 
 The insertion delay from the core port to any register is limited to 595 ps, and to
 350 ps within a slice. The farthest slice clock pin (column 3, at the centre of its
-port edge) lies about 603 um east of the west port and 20 um off the spine centre,
-so the trunk is about 620 um long. On M6 with the double-width rule a buffered wire
-takes about 0.39 ps/um at SS, or 244 ps, and the port driver and root buffer add
-about 40 ps. The top's share is set to 320 ps, which leaves 36 ps for balancing the
-eight slice pins. Inside a slice about 7,000 sinks are reached in five buffer
-levels, and 260 ps is allowed (limit 350). The sum is 320 + 260 = 580 ps, 15 ps
-inside the 595 ps limit. Top flops are balanced to the same 580 ps.
+port edge) lies about 7 + 3 x 200.7 + 94.4 = 703 um east of the west port and 20 um
+off the spine centre, so the trunk is about 723 um long. On M6 with the
+double-width rule a buffered wire takes about 0.39 ps/um at SS, or 282 ps, and the
+port driver and root buffer add about 40 ps, which gives 322 ps. The top's share is
+set to 330 ps, which leaves 8 ps for balancing the eight slice pins. Inside a slice
+about 7,000 sinks are reached in five buffer levels, and 260 ps is allowed (limit
+350). The sum is 330 + 260 = 590 ps, 5 ps inside the 595 ps limit. Top flops are
+balanced to the same 590 ps. The margin is small, so the trial trunk on the first top
+floorplan must confirm the wire delay before the slice clock tree is fixed.
 
 Skew is limited to 100 ps overall and 80 ps within a slice. The eight slice clock
 pins are balanced to within 20 ps of each other, so 80 + 20 = 100 ps.
@@ -591,7 +616,7 @@ pins are balanced to within 20 ps of each other, so 80 + 20 = 100 ps.
 -------------------
 
 The drops of the two levels add, so the 2.5% limit is shared out. The slice takes
-0.6%, measured from its M6 supply pins over at most 135 um of its own grid. The top
+0.6%, measured from its M6 supply pins over at most 160 um of its own grid. The top
 takes 1.9%, from the bumps on M9 through the M8 and M9 mesh to the slice pins, and it
 carries the current of all eight slices. The sum is 0.6 + 1.9 = 2.5%. Bumps are
 modelled as pad areas on the M9 straps, because point sources would overstate the
@@ -610,11 +635,11 @@ Item                          Count    Each (mW)   Total (mW)
 ``fakeram_256x64``            8        2.0         16.0
 ``fakeregfile_128x64``        4        2.0         8.0
 ``fakeram7_256x32``           2        1.0         2.0
-Slice logic                   26,000   0.0005      13.0
-Slice                                              39.0
-Eight slices                  8        39.0        312.0
-Top logic                     12,000   0.0005      6.0
-Binner                                             318.0
+Slice logic                   38,910   0.0005      19.5
+Slice                                              45.5
+Eight slices                  8        45.5        364.0
+Top logic                     23,844   0.0005      11.9
+Binner                                             375.9
 ============================  =======  ==========  ===========
 
 11.9 Flush latency
@@ -622,61 +647,53 @@ Binner                                             318.0
 
 The requirements limit the time from a cap hit to the first flush beat to 17
 cycles without contention, and the front end's ordering fence assumes it. The path is
-counted below for column 0, which is farthest from the east port.
+counted below for a slice of column k, with ``flush_ready`` held high.
 
 ======================================================  ======
 Step                                                    Cycles
 ======================================================  ======
-Cap decision in U1, descriptor FIFO write               1
-Descriptor taken, chain walk loaded                     1
-Bank reads issued, beat assembly register               1
-Output register (``fl_valid``)                          1
-Merge input buffer and node 0                           1
-Links to nodes 1, 2 and 3                               3
-East port register (``flush_valid``)                    1
-Total                                                   9
+Cap decision in U1 to ``fl_valid`` at the slice port    4
+Slice transfer to ``flush_valid`` at the east port      5 - k
+Total                                                   9 - k
 ======================================================  ======
 
-A slice of column k saves 3 - k link stages, so the latency is ``9 - k`` cycles and
-at most 9, which leaves 8 cycles of margin. The cap decision is not visible at the
-ports. It lies FRONT_DEPTH cycles after the west-port transfer of the word that
-brings the bin to CAP, and the testbench subtracts that number. FRONT_DEPTH is
-``12 + k``, counted below, so a one-tile word that caps its bin has its first beat
-on the east port 21 cycles after its own transfer in every column.
+The second step holds the merge input buffer, the nodes from column k to column 3
+and the east port register. The latency is at most 9 cycles, in column 0, which
+leaves 8 cycles of margin. The cap decision is not visible at the ports. It lies
+FRONT_DEPTH cycles after the west-port transfer of the word that brings the bin to
+CAP, and the testbench subtracts that number. FRONT_DEPTH is ``12 + k``, counted
+below, so a one-tile word that caps its bin has its first beat on the east port 21
+cycles after its own transfer in every column, and ``flush_latency_cycles`` is 9.
 
 ======================================================  ======
 Step                                                    Cycles
 ======================================================  ======
-West port register                                      1
-Skid buffer                                             1
-Broadcast stage of column 0, one more per column        1 + k
-Slice input register                                    1
-FIFO write                                              1
-Coverage stages S2, S3 and S4                           3
-Window walk register                                    1
-Lane distribution register                              1
-Lane operation queue (U0)                               1
-Bin-state read (U1)                                     1
+West port transfer to the slice port of column k        3 + k
+Slice port to the cap decision in U1                    9
 Total                                                   12 + k
 ======================================================  ======
+
+The first step holds the west port register, the skid buffer and the broadcast
+stages of columns 0 to k. The second holds the slice input register, the FIFO, the
+coverage stages, the window and lane distribution registers, U0 and U1.
 
 11.10 Throughput
 ----------------
 
-The west port takes one word per cycle, the lanes make four appends per slice per
-cycle, and the east port carries four references per cycle. A sustained input rate
-is therefore bounded by ``4 / R`` words per cycle, where R is the average number of
-references per primitive. A workload of one- and two-tile primitives has R of 1.5
+The west port takes one word per cycle, the lanes make LANES (2) appends per slice
+per cycle, and the east port carries four references per cycle. A sustained input
+rate is therefore bounded by ``4 / R`` words per cycle, where R is the average number
+of references per primitive. A workload of one- and two-tile primitives has R of 1.5
 and is bounded only by the west port. A primitive that covers a 2x2 window in every
 slice has R = 32, and once storage fills it is bounded to 4 / 32 = 12.5%, so such
 traffic measures the append rate from empty and not the sustained rate.
 
 On average a lane writes one row every second append and one link word every
-eighth, so four lanes load eight single-port banks with about 2 writes per cycle,
-and a flush adds 2 reads per beat. Lanes in step can aim their rows at only two
-banks, which then take one write per cycle each, so the lane write queues must absorb
-the bursts. A drain sends one beat per cycle when the counts are multiples of
-four, because each beat is one row pair.
+eighth, so two lanes load eight single-port banks with about 1 write per cycle, and
+a flush adds 2 reads per beat. Lanes in step can aim their rows at one bank, which
+then takes one write per cycle, so the lane write queues must absorb the bursts. A
+drain sends one beat per cycle when the counts are multiples of four, because each
+beat is one row pair.
 
 The throughput figures of the testbench are defined below. Each must reach 95%.
 
@@ -687,12 +704,24 @@ Figure                      Definition
                             one- and two-tile primitives (at most three references per
                             primitive on average, CAP a multiple of four), east port
                             always ready
-``append_rate_pct``         Appends per slice per cycle as a percentage of LANES, over
-                            512 cycles from empty, with primitives that cover a 2x2 window
-                            in every slice
+``append_rate_pct``         Appends per slice per cycle as a percentage of LANES (2),
+                            over 512 cycles from empty, with primitives that cover a 2x2
+                            window in every slice
 ``flush_rate_pct``          Beats per 100 cycles during a frame-end drain of bins whose
                             counts are multiples of four
 ==========================  ===============================================================
+
+The testbench runs on the RTL give the figures below. The flush rate is below its
+target and remains open.
+
+==========================  =============  ======  =======
+Figure                      Run            Result  Target
+==========================  =============  ======  =======
+``prim_rate_pct``           workload       100     95
+``append_rate_pct``         append_burst   100     95
+``flush_rate_pct``          frame_drain    92.8    95
+``flush_latency_cycles``    cap_latency    9       17
+==========================  =============  ======  =======
 
 11.11 Port budgets
 ------------------
@@ -718,14 +747,16 @@ Hold uncertainty is 10 ps on both clocks. The west and east port registers sit a
 their edges of the spine, so the inside share covers the pin wire, the driver and one
 register.
 
-Every slice port is registered at the slice edge, so a path between a slice port
-register and a top register crosses the slice's pin wiring, the spine and nothing
-else. The slice keeps 250 ps of the 1.25 ns for its side, and the spine gets the
+Every slice port except ``fl_ready`` is registered at the slice edge, so a path
+between a slice port register and a top register crosses the slice's pin wiring,
+the spine and nothing else. ``fl_ready`` steers the output stage directly. It drives
+only the flop of ``fl_valid``, the clock-gate enable of the output register and one
+transfer flop, so its path inside the slice stays short. The slice keeps 250 ps of the 1.25 ns for its side, and the spine gets the
 other 1,000 ps. The slice constraints therefore give every slice input and output a
 maximum outside delay of 1,000 ps and a minimum of 0 against the core clock. The
 slice's 250 ps includes its 38 ps setup uncertainty, so 212 ps remain for the pin
 wire and the register. The spine's 1,000 ps holds one register stage per column
-over at most 172 um of M6, which takes about 70 ps.
+over at most about 200 um of M6, which takes about 80 ps.
 
 11.12 SRAM input hold
 ---------------------
@@ -744,7 +775,9 @@ does not hold.
 --------------------
 
 The specification and a Python reference model (``model/binner_model.py``) come
-before the RTL. The model works at transaction level with no cycles. Flushes complete
+before the RTL. It applies the same policies as the RTL: LANES = 2 with the mapping of
+section 3, the watermark compare against ``WATERMARK + 2*LANES``, and the victim rule
+of section 4.7. The model works at transaction level with no cycles. Flushes complete
 at once, a word's tiles are appended in raster order, and the watermark and
 release-span rules act on the state after each word. Its generation boundaries
 therefore match the RTL only while neither rule acts. Its stream check compares
@@ -775,7 +808,8 @@ No.  Rule
 4    A row write enters its bank queue no later than the descriptor that covers it
      enters the descriptor FIFO.
 5    The free count that the lanes compare is a register loaded every cycle, and each
-     lane takes at most one grant per load.
+     lane takes at most one grant per load. The compare is against
+     ``WATERMARK + 2*LANES`` because of the prefetch (section 4.7).
 6    The top drops its own copy of a primitive only when a slice report that includes
      it has been loaded into the release minimum.
 7    A cap hit takes no chunk, and the new reference travels in the descriptor.
@@ -783,7 +817,8 @@ No.  Rule
      only if it still holds a reference when its slot is read.
 9    A stalled U1 captures its merged state in every cycle and uses it on resuming.
 10   The reset walk writes through U2, so U3 holds the final walk write.
-11   A flush read of a row with queued writes returns the newest of them.
+11   A flush read of a row returns the newest write to it. The RTL holds the read
+     while a write to the row is pending.
 ===  ================================================================================
 
 12.3 Testbench
@@ -792,5 +827,22 @@ No.  Rule
 The self-checking testbench is written from this specification and the interface
 document. It checks each tile's order and completeness, generations, caps, release
 safety, both resets alone in mid-traffic, and an access in the first cycle after
-each reset. Its runs print the figures of section 11.10 and ``flush_latency_cycles``,
-and its workload run gives the activity for power.
+each reset. Its runs print the figures of section 11.10, and its workload run gives
+the activity for power. The runs are listed below.
+
+=================  ================================================================
+Run                Content
+=================  ================================================================
+workload           Sustained one- and two-tile primitives, ``prim_rate_pct``
+append_burst       2x2 windows in every slice from empty, ``append_rate_pct``
+frame_drain        Frame-end drain of full bins, ``flush_rate_pct``
+cap_latency        Cap hits with no other flush, ``flush_latency_cycles``
+bypass_distance    One bin at distances 1, 2 and 3 and across stalls
+watermark          Storage held at the watermark, victims and recovery
+frame_order        Back-to-back frames with an uneven drain and CAP = 1
+release_fold       One reference held while the epoch ring folds
+release_span       A small RELEASE_SPAN that forces the walk
+core_reset         Core reset alone in mid-traffic, access in the first cycle after
+fabric_reset       Fabric reset alone in mid-traffic, access in the first cycle after
+cap_limits         CAP at 1 and 1023, and CAP written below live counts
+=================  ================================================================

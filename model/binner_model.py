@@ -19,6 +19,7 @@ SLICES = 8
 CHUNKS = 512
 CHUNK_REFS = 8
 ROWS = 128
+LANES = 2
 GEN_MOD = 16
 REFS_PER_BEAT = 4
 
@@ -160,7 +161,7 @@ def local_xy(x: int, y: int) -> tuple[int, int]:
     return x // 4, y // 2
 
 
-def lane_of(x: int, y: int, lanes: int = 4) -> int:
+def lane_of(x: int, y: int, lanes: int = LANES) -> int:
     lx, ly = local_xy(x, y)
     if lanes == 4:
         return (lx + 2 * ly) % 4
@@ -169,9 +170,25 @@ def lane_of(x: int, y: int, lanes: int = 4) -> int:
     raise ValueError("LANES must be 2 or 4")
 
 
-def row_of(x: int, y: int) -> int:
+def bin_of(x: int, y: int, lanes: int = LANES) -> int:
     lx, ly = local_xy(x, y)
-    return 5 * ly + lx // 4
+    if lanes == 4:
+        return 5 * ly + lx // 4
+    if lanes == 2:
+        return 10 * ly + lx // 2
+    raise ValueError("LANES must be 2 or 4")
+
+
+def rf_row_of(x: int, y: int, lanes: int = LANES) -> tuple[int, int]:
+    # With two lanes each lane owns two RFs, and bin b sits in RF (b mod 2) at row b/2
+    number = bin_of(x, y, lanes)
+    if lanes == 2:
+        return number % 2, number // 2
+    return 0, number
+
+
+def row_of(x: int, y: int, lanes: int = LANES) -> int:
+    return rf_row_of(x, y, lanes)[1]
 
 
 def column_of(x: int) -> int:
@@ -228,7 +245,7 @@ class Config:
     cap: int = 256
     watermark: int = 16
     release_span: int = 0x100000
-    lanes: int = 4
+    lanes: int = LANES
     chunks: int = CHUNKS
 
     def __post_init__(self) -> None:
@@ -291,7 +308,7 @@ class Slice:
         self.victims: list[Victim | None] = [None] * config.lanes
         self.live: Counter[int] = Counter()
         self.heap: list[int] = []
-        tiles = [(row_of(x, y), lane_of(x, y, config.lanes), tile_id(x, y))
+        tiles = [(bin_of(x, y, config.lanes), lane_of(x, y, config.lanes), tile_id(x, y))
                  for y in range(index // 4, TILES_Y, 2)
                  for x in range(index % 4, TILES_X, 4)]
         self.walk_order = [tile for _, _, tile in sorted(tiles)]
@@ -400,7 +417,8 @@ class BinnerModel:
         victim = None
         whole = False
         if count % CHUNK_REFS == 0:
-            low = unit.free_count() < self.config.watermark + self.config.lanes
+            # Each lane can hold two prefetched chunks that no other lane can use
+            low = unit.free_count() < self.config.watermark + 2 * self.config.lanes
             chunk = unit.allocate()
             if low and count > 0:
                 self._emit(unit, tile, "watermark")

@@ -77,10 +77,20 @@ def test_full_screen_rectangle_covers_every_tile():
 # Tile mapping
 
 def test_mapping_examples():
-    assert (bm.slice_of(0, 0), bm.lane_of(0, 0), bm.row_of(0, 0)) == (0, 0, 0)
-    assert (bm.slice_of(5, 3), bm.lane_of(5, 3), bm.row_of(5, 3)) == (5, 3, 5)
-    assert (bm.slice_of(79, 49), bm.lane_of(79, 49), bm.row_of(79, 49)) == (7, 3, 124)
-    assert bm.lane_of(5, 3, lanes=2) == 0
+    assert (bm.slice_of(0, 0), bm.lane_of(0, 0), bm.bin_of(0, 0), bm.rf_row_of(0, 0)) == (0, 0, 0, (0, 0))
+    assert (bm.slice_of(5, 3), bm.lane_of(5, 3), bm.bin_of(5, 3), bm.rf_row_of(5, 3)) == (5, 0, 10, (0, 5))
+    assert (bm.slice_of(79, 49), bm.lane_of(79, 49), bm.bin_of(79, 49), bm.rf_row_of(79, 49)) == (7, 1, 249, (1, 124))
+
+
+def test_four_lane_mapping_examples():
+    assert (bm.lane_of(5, 3, lanes=4), bm.row_of(5, 3, lanes=4)) == (3, 5)
+    assert (bm.lane_of(79, 49, lanes=4), bm.row_of(79, 49, lanes=4)) == (3, 124)
+
+
+def test_neighbouring_tiles_reach_both_lanes():
+    for ly in range(25):
+        for lx in range(19):
+            assert {(lx + dx + ly) % 2 for dx in (0, 1)} == {0, 1}
 
 
 def test_two_by_two_window_reaches_four_lanes():
@@ -90,12 +100,24 @@ def test_two_by_two_window_reaches_four_lanes():
             assert lanes == {0, 1, 2, 3}
 
 
-def test_each_lane_uses_rows_0_to_124():
+def test_each_lane_holds_250_bins_in_two_rfs():
+    for unit in range(8):
+        places = {}
+        for y in range(unit // 4, 50, 2):
+            for x in range(unit % 4, 80, 4):
+                places.setdefault(bm.lane_of(x, y), set()).add(bm.rf_row_of(x, y))
+        assert sorted(places) == [0, 1]
+        for found in places.values():
+            assert len(found) == 250
+            assert {row for _, row in found} == set(range(125))
+
+
+def test_each_lane_uses_rows_0_to_124_at_four_lanes():
     for unit in range(8):
         rows = {}
         for y in range(unit // 4, 50, 2):
             for x in range(unit % 4, 80, 4):
-                rows.setdefault(bm.lane_of(x, y), set()).add(bm.row_of(x, y))
+                rows.setdefault(bm.lane_of(x, y, lanes=4), set()).add(bm.row_of(x, y, lanes=4))
         assert all(found == set(range(125)) for found in rows.values())
 
 
@@ -174,7 +196,7 @@ def test_cap_hit_takes_no_chunk():
 # Watermark
 
 def test_watermark_emits_whole_chunks_of_the_allocating_bin():
-    # Eight chunks, threshold 1 + 4: the ninth reference of tile (0, 0) finds 4 free
+    # Eight chunks, threshold 1 + 2 * 2: the ninth reference of tile (0, 0) finds 4 free
     words = [one_tile(seq, 0, 0) for seq in range(8)]
     words += [one_tile(8, 4, 0), one_tile(9, 8, 0), one_tile(10, 12, 0), one_tile(11, 0, 0)]
     words.append(bm.frame_end(12))
@@ -183,6 +205,15 @@ def test_watermark_emits_whole_chunks_of_the_allocating_bin():
     assert [(g.gen, refs_of(g), g.cause) for g in generations] == [
         (0, list(range(8)), "watermark"), (1, [11], "frame_end")]
     model.check_storage()
+
+
+def test_watermark_margin_is_two_chunks_a_lane():
+    # Nine chunks: the ninth reference finds 8 free, below 1 + 2 * 4 but not 1 + 2 * 2
+    words = [one_tile(seq, 0, 0) for seq in range(9)]
+    four = bm.run(words, bm.Config(watermark=1, chunks=9, lanes=4))
+    two = bm.run(words, bm.Config(watermark=1, chunks=9, lanes=2))
+    assert [g.cause for g in four.frames[0].order] == ["watermark"]
+    assert two.frames[0].order == []
 
 
 def test_watermark_emits_the_lanes_largest_bin():
