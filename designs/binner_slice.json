@@ -44,7 +44,7 @@
       "tb/binner_tb_pkg.sv",
       "tb/binner_tb.sv"
     ],
-    "instance": "dut.u_slice0",
+    "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload"
     ]

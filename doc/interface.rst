@@ -443,9 +443,11 @@ is in effect, ``ahb_hresp`` is OKAY and transfers are ignored. The reset stays i
 effect until the third rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises. A
 transfer whose address phase falls in that interval, such as one in the first cycle
 after ``fabric_rst_n`` rises, is held with ``ahb_hreadyout`` low until the reset
-ends. It is then decoded and completes normally, and a configuration register reads
-its reset value. A transfer held while the reset stays asserted is dropped after at
-most four wait states and completes OKAY with no effect.
+ends. An address phase at the first, second or third rising edge after
+``fabric_rst_n`` rises gets three, two or one wait states. It is then decoded and
+completes normally, and a configuration register reads its reset value. A held
+transfer older than three cycles, which happens only when the reset is asserted
+again, is dropped and completes OKAY with no effect.
 
 8.3 Power-up
 ------------

@@ -281,14 +281,15 @@ and for each it keeps the epochs of its references for the live tracker.
 ======================
 
 A frame-end command is broadcast like a primitive. When every earlier primitive of
-the slice is binned, each lane walks all 256 rows of its two RFs through the same pipeline and
-emits every bin that holds a reference, with the next generation. The walk passes
+the slice is binned, each lane walks its bins through the same pipeline, from bin 0 up
+to the highest bin appended since its previous walk, and emits every bin that holds a
+reference, with the next generation. Every bin above that limit is empty, so the
+limit shortens the walk without changing a beat. The walk passes
 down each lane's operation queue like an append. After a frame-end command the
 coverage unit sends nothing more to the lanes until the marker is queued, so later
 primitives wait behind the walk. When every lane has delivered the walk's last
 descriptor and the last beat has left, the flush engine sends a marker (tile 4095,
-generation 0, no valid reference). The marker follows at least 256 cycles after the
-frame-end word reaches the lanes, which is the length of the walk.
+generation 0, no valid reference).
 
 The merge has one node per column, and the nodes are chained along the spine to the
 east port register. Node k takes up to 2k generations from the node before it, then

@@ -95,6 +95,9 @@ module ahb_regs (
 
   // Access state
   response_t   response;
+  logic        ready_state;
+  logic        held_access;
+  logic [1:0]  held_age;
   logic [9:0]  access_index;
   logic        access_write;
   logic        write_phase;
@@ -141,6 +144,10 @@ module ahb_regs (
   // ===========================================================================
   // Fabric side, access decode
   // ===========================================================================
+
+  // An address phase taken while the synchronized reset is still asserted after fabric_rst_n rises
+  // is held, and its data phase waits until the logic leaves reset and decodes it.
+  assign ahb_hreadyout = ready_state & ~held_access;
 
   assign address_phase = ahb_hsel & ahb_transfer & ahb_hready & ahb_hreadyout;
   assign core_ready    = fabric_init & ~fabric_core_rst;
@@ -203,14 +210,30 @@ module ahb_regs (
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       response         <= RESPONSE_READY;
-      ahb_hreadyout    <= 1'b1;
+      ready_state      <= 1'b1;
       ahb_hresp        <= 1'b0;
       write_phase      <= 1'b0;
-      snap_request <= 1'b0;
-      access_index     <= '0;
-      access_write     <= 1'b0;
+      snap_request     <= 1'b0;
+
+      // The synchronized reset ends at most three cycles after an access is held, so an older
+      // held access belongs to a reset that was asserted again and is dropped.
+      if (address_phase) begin
+        held_access  <= 1'b1;
+        held_age     <= 2'd0;
+        access_index <= ahb_haddr;
+        access_write <= ahb_hwrite;
+      end else begin
+        held_age <= {|held_age, 1'b1};
+        if (held_age == 2'd3) begin
+          held_access  <= 1'b0;
+          access_index <= '0;
+          access_write <= 1'b0;
+        end
+      end
     end else begin
       write_phase <= 1'b0;
+      held_access <= 1'b0;
+      held_age    <= 2'd3;
 
       if (address_phase) begin
         access_index <= ahb_haddr;
@@ -219,43 +242,43 @@ module ahb_regs (
 
       case (response)
         RESPONSE_READY, RESPONSE_ERROR_SECOND, RESPONSE_HOLD: begin
-          if (address_phase | (response == RESPONSE_HOLD)) begin
+          if (address_phase | held_access | (response == RESPONSE_HOLD)) begin
             response      <= decode_response;
-            ahb_hreadyout <= (decode_response == RESPONSE_READY);
+            ready_state   <= (decode_response == RESPONSE_READY);
             ahb_hresp     <= (decode_response == RESPONSE_ERROR_FIRST);
             write_phase   <= (decode_response == RESPONSE_READY) & decode_write;
             ahb_hrdata    <= fabric_value;
           end else begin
             response      <= RESPONSE_READY;
-            ahb_hreadyout <= 1'b1;
+            ready_state   <= 1'b1;
             ahb_hresp     <= 1'b0;
           end
         end
 
         RESPONSE_SNAPSHOT: begin
           if (~core_ready) begin
-            snap_request <= 1'b0;
+            snap_request     <= 1'b0;
             response         <= RESPONSE_ERROR_FIRST;
             ahb_hresp        <= 1'b1;
           end else if (snap_request & fabric_snap_ack) begin
-            snap_request <= 1'b0;
+            snap_request     <= 1'b0;
             ahb_hrdata       <= snapshot_value;
             response         <= RESPONSE_READY;
-            ahb_hreadyout    <= 1'b1;
+            ready_state      <= 1'b1;
           end else if (~snap_request & ~fabric_snap_ack) begin
-            snap_request <= 1'b1;
+            snap_request     <= 1'b1;
           end
         end
 
         RESPONSE_ERROR_FIRST: begin
           response      <= RESPONSE_ERROR_SECOND;
-          ahb_hreadyout <= 1'b1;
+          ready_state   <= 1'b1;
           ahb_hresp     <= 1'b1;
         end
 
         default: begin
           response      <= RESPONSE_READY;
-          ahb_hreadyout <= 1'b1;
+          ready_state   <= 1'b1;
           ahb_hresp     <= 1'b0;
         end
       endcase

@@ -221,189 +221,32 @@ module binner (
   // ===========================================================================
 
   // Column k holds slices k and k+4, which both take scan_in[4k+3:4k] until the chains are stitched
-  binner_slice u_slice0 (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .slice_id         (3'd0),
-    .bc_valid         (column_valid[0]),
-    .bc_data          (column_data[0]),
-    .bc_credit        (bc_credit[0]),
-    .fl_valid         (fl_valid[0]),
-    .fl_ready         (fl_ready[0]),
-    .fl_data          (fl_data[0]),
-    .fl_retire        (fl_retire[0]),
-    .rel_empty        (rel_empty[0]),
-    .rel_seq          (rel_seq[0]),
-    .cfg_cap          (cfg_cap),
-    .cfg_watermark    (cfg_watermark),
-    .cfg_release_span (cfg_release_span),
-    .st_init_done     (st_init_done[0]),
-    .st_idle          (st_idle[0]),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in[3:0]),
-    .scan_out         (slice_scan_out[0])
-  );
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    localparam int COLUMN = slice % 4;
 
-  binner_slice u_slice1 (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .slice_id         (3'd1),
-    .bc_valid         (column_valid[1]),
-    .bc_data          (column_data[1]),
-    .bc_credit        (bc_credit[1]),
-    .fl_valid         (fl_valid[1]),
-    .fl_ready         (fl_ready[1]),
-    .fl_data          (fl_data[1]),
-    .fl_retire        (fl_retire[1]),
-    .rel_empty        (rel_empty[1]),
-    .rel_seq          (rel_seq[1]),
-    .cfg_cap          (cfg_cap),
-    .cfg_watermark    (cfg_watermark),
-    .cfg_release_span (cfg_release_span),
-    .st_init_done     (st_init_done[1]),
-    .st_idle          (st_idle[1]),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in[7:4]),
-    .scan_out         (slice_scan_out[1])
-  );
-
-  binner_slice u_slice2 (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .slice_id         (3'd2),
-    .bc_valid         (column_valid[2]),
-    .bc_data          (column_data[2]),
-    .bc_credit        (bc_credit[2]),
-    .fl_valid         (fl_valid[2]),
-    .fl_ready         (fl_ready[2]),
-    .fl_data          (fl_data[2]),
-    .fl_retire        (fl_retire[2]),
-    .rel_empty        (rel_empty[2]),
-    .rel_seq          (rel_seq[2]),
-    .cfg_cap          (cfg_cap),
-    .cfg_watermark    (cfg_watermark),
-    .cfg_release_span (cfg_release_span),
-    .st_init_done     (st_init_done[2]),
-    .st_idle          (st_idle[2]),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in[11:8]),
-    .scan_out         (slice_scan_out[2])
-  );
-
-  binner_slice u_slice3 (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .slice_id         (3'd3),
-    .bc_valid         (column_valid[3]),
-    .bc_data          (column_data[3]),
-    .bc_credit        (bc_credit[3]),
-    .fl_valid         (fl_valid[3]),
-    .fl_ready         (fl_ready[3]),
-    .fl_data          (fl_data[3]),
-    .fl_retire        (fl_retire[3]),
-    .rel_empty        (rel_empty[3]),
-    .rel_seq          (rel_seq[3]),
-    .cfg_cap          (cfg_cap),
-    .cfg_watermark    (cfg_watermark),
-    .cfg_release_span (cfg_release_span),
-    .st_init_done     (st_init_done[3]),
-    .st_idle          (st_idle[3]),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in[15:12]),
-    .scan_out         (slice_scan_out[3])
-  );
-
-  binner_slice u_slice4 (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .slice_id         (3'd4),
-    .bc_valid         (column_valid[0]),
-    .bc_data          (column_data[0]),
-    .bc_credit        (bc_credit[4]),
-    .fl_valid         (fl_valid[4]),
-    .fl_ready         (fl_ready[4]),
-    .fl_data          (fl_data[4]),
-    .fl_retire        (fl_retire[4]),
-    .rel_empty        (rel_empty[4]),
-    .rel_seq          (rel_seq[4]),
-    .cfg_cap          (cfg_cap),
-    .cfg_watermark    (cfg_watermark),
-    .cfg_release_span (cfg_release_span),
-    .st_init_done     (st_init_done[4]),
-    .st_idle          (st_idle[4]),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in[3:0]),
-    .scan_out         (slice_scan_out[4])
-  );
-
-  binner_slice u_slice5 (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .slice_id         (3'd5),
-    .bc_valid         (column_valid[1]),
-    .bc_data          (column_data[1]),
-    .bc_credit        (bc_credit[5]),
-    .fl_valid         (fl_valid[5]),
-    .fl_ready         (fl_ready[5]),
-    .fl_data          (fl_data[5]),
-    .fl_retire        (fl_retire[5]),
-    .rel_empty        (rel_empty[5]),
-    .rel_seq          (rel_seq[5]),
-    .cfg_cap          (cfg_cap),
-    .cfg_watermark    (cfg_watermark),
-    .cfg_release_span (cfg_release_span),
-    .st_init_done     (st_init_done[5]),
-    .st_idle          (st_idle[5]),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in[7:4]),
-    .scan_out         (slice_scan_out[5])
-  );
-
-  binner_slice u_slice6 (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .slice_id         (3'd6),
-    .bc_valid         (column_valid[2]),
-    .bc_data          (column_data[2]),
-    .bc_credit        (bc_credit[6]),
-    .fl_valid         (fl_valid[6]),
-    .fl_ready         (fl_ready[6]),
-    .fl_data          (fl_data[6]),
-    .fl_retire        (fl_retire[6]),
-    .rel_empty        (rel_empty[6]),
-    .rel_seq          (rel_seq[6]),
-    .cfg_cap          (cfg_cap),
-    .cfg_watermark    (cfg_watermark),
-    .cfg_release_span (cfg_release_span),
-    .st_init_done     (st_init_done[6]),
-    .st_idle          (st_idle[6]),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in[11:8]),
-    .scan_out         (slice_scan_out[6])
-  );
-
-  binner_slice u_slice7 (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .slice_id         (3'd7),
-    .bc_valid         (column_valid[3]),
-    .bc_data          (column_data[3]),
-    .bc_credit        (bc_credit[7]),
-    .fl_valid         (fl_valid[7]),
-    .fl_ready         (fl_ready[7]),
-    .fl_data          (fl_data[7]),
-    .fl_retire        (fl_retire[7]),
-    .rel_empty        (rel_empty[7]),
-    .rel_seq          (rel_seq[7]),
-    .cfg_cap          (cfg_cap),
-    .cfg_watermark    (cfg_watermark),
-    .cfg_release_span (cfg_release_span),
-    .st_init_done     (st_init_done[7]),
-    .st_idle          (st_idle[7]),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in[15:12]),
-    .scan_out         (slice_scan_out[7])
-  );
+    binner_slice u_slice (
+      .core_clk         (core_clk),
+      .core_rst         (core_rst),
+      .slice_id         (3'(slice)),
+      .bc_valid         (column_valid[COLUMN]),
+      .bc_data          (column_data[COLUMN]),
+      .bc_credit        (bc_credit[slice]),
+      .fl_valid         (fl_valid[slice]),
+      .fl_ready         (fl_ready[slice]),
+      .fl_data          (fl_data[slice]),
+      .fl_retire        (fl_retire[slice]),
+      .rel_empty        (rel_empty[slice]),
+      .rel_seq          (rel_seq[slice]),
+      .cfg_cap          (cfg_cap),
+      .cfg_watermark    (cfg_watermark),
+      .cfg_release_span (cfg_release_span),
+      .st_init_done     (st_init_done[slice]),
+      .st_idle          (st_idle[slice]),
+      .scan_en          (scan_en),
+      .scan_in          (scan_in[4*COLUMN +: 4]),
+      .scan_out         (slice_scan_out[slice])
+    );
+  end
 
   // Scan outputs until stitching
   assign scan_out = '0;

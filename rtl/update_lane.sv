@@ -149,6 +149,7 @@ module update_lane #(
   logic [11:0]         walk_tile;
   logic [1:0]          walk_offset;
   logic                walk_last;
+  logic [BIN_BITS-1:0] walk_limit;
 
   logic                u0_valid;
   kind_t               u0_kind;
@@ -166,7 +167,7 @@ module update_lane #(
   end
 
   assign walk_tile = walk_base + 12'({5'(walk_column) * 5'(LANES) + 5'(walk_offset), 2'b00});
-  assign walk_last = walk_bin == BIN_BITS'(BIN_COUNT - 1);
+  assign walk_last = walk_bin == walk_limit;
 
   always_comb begin
     u0_valid  = 1'b0;
@@ -216,6 +217,7 @@ module update_lane #(
     end else if (u0_go && u0_kind == KIND_WALK) begin
       walk_bin <= walk_bin + 1'b1;
       if (walk_last) begin
+        walk_bin    <= '0;
         walk_row    <= '0;
         walk_column <= '0;
         walk_base   <= 12'd80 * 12'(slice_id[2]) + 12'(slice_id[1:0]);
@@ -226,6 +228,19 @@ module update_lane #(
       end else begin
         walk_column <= walk_column + 1'b1;
       end
+    end
+  end
+
+  // Walk end
+  // The walk stops at the highest bin appended since the previous walk, because every bin above it
+  // is empty. A full walk would hold the marker about 170 cycles behind the last beat.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_limit <= '0;
+    end else if (u0_go && u0_kind == KIND_WALK && walk_last) begin
+      walk_limit <= '0;
+    end else if (u0_go && u0_kind == KIND_APPEND && u0_bin > walk_limit) begin
+      walk_limit <= u0_bin;
     end
   end
 
