@@ -79,7 +79,7 @@ R11   Three lanes cannot be built. 500 tiles over three   serious   LANES is 2 o
 R12   The top's 260 ps clock share did not reach the      serious   An M6 trunk with a non-default rule and the   trial trunk on the top floorplan
       farthest slice. About 618 um from the west port               slice clock pin at the centre of its port     (not run yet)
       takes 244 ps on M6 at SS and about 300 ps on M4 or            edge. With the built slice outline the top
-      M5, plus the port driver.                                     takes 330 ps and the slice 260 ps, 590 ps in
+      M5, plus the port driver.                                     takes 320 ps and the slice 260 ps, 580 ps in
                                                                     all.
 
 M1    CAP at its ends. An equality compare never caps at  minor     The compare is count >= CAP after the         bench run test=cap_limits

@@ -31,8 +31,8 @@ Appends                 LANES = 2 per slice per cycle
 Flush output            One 144-bit beat of four references per cycle
 Tiles                   80 x 50 = 4,000 in a 4,096-entry tile space
 Slices                  8, each with 14 SRAM macros (112 in all)
-Cells                   About 335,000 (8 x 38,910 in slices, 23,844 at the top)
-Top outline             About 805 x 371 um, slice 188.7 x 159.6 um
+Cells                   About 340,000 (8 x 39,518 in slices, 23,771 at the top)
+Top outline             About 754 x 350 um, slice 175.9 x 149.0 um
 ======================  ======================================================
 
 2. Cell list
@@ -431,7 +431,7 @@ Until the chains are stitched, slices k and k+4 both take ``scan_in[4k+3:4k]``,
 10.1 Top
 --------
 
-The top outline is about 805 x 371 um (section 11.4). The lower row holds slices 0 to 3 in R0, from
+The top outline is about 754 x 350 um (section 11.4). The lower row holds slices 0 to 3 in R0, from
 west to east, and the upper row holds slices 4 to 7 mirrored about the x axis, so
 every slice's port edge faces the spine. The spine is a horizontal band of about
 40 um between the rows. It holds all top logic, the west and east port registers,
@@ -455,7 +455,7 @@ tracks and 625 M6 tracks, against about 82% use of a 30 um band.
 10.2 Slice
 ----------
 
-The slice outline is 188.7 x 159.6 um (section 11.3). In R0 the port edge is the
+The slice outline is 175.9 x 149.0 um (section 11.3). In R0 the port edge is the
 north edge, and the clock pin is at its centre. The eight bin-store banks stand in a
 row along the south edge, in pairs whose pin edges face a shared routing channel (MY
 on the left, R0 on the right). Channels too narrow for tapped rows are placement
@@ -498,16 +498,16 @@ Synthesis                                                       Cells       Flop
 ==============================================================  ==========  ==========
 Slice, LANES = 4                                                56,678      9,911
 Slice, LANES = 2                                                43,173
-Slice, LANES = 2, input FIFO trimmed, slice inputs registered   38,910
-Top, slices as black boxes                                      23,844      7,380
+Slice, LANES = 2, input FIFO trimmed, slice inputs registered   39,518
+Top, slices as black boxes                                      23,771      7,383
 ==============================================================  ==========  ==========
 
 At LANES = 4 the slice is above its ceiling, so LANES = 2 is built. The input FIFO
 keeps 227 of the 256 bits of a word, because the slice discards the reserved bits
-and the pixel bits below the tile size at its input. The top has 7.4% SLVT cells.
+and the pixel bits below the tile size at its input. The top has 7.0% SLVT cells.
 Its unit estimate, with the west port register, the three-entry skid buffer of
 ``prim_in`` and the broadcast stages, is about 19,000 to 24,000 cells. The
-synthesized count leaves 156 cells below the ceiling, so spine repeaters and hold
+synthesized count leaves 229 cells below the ceiling, so spine repeaters and hold
 buffers are checked against it on the placed top. The slice has 14 SRAMs (4 RFs, 8 banks and 2 link SRAMs), so
 the top holds 112. The planned and built figures are compared below.
 
@@ -515,12 +515,12 @@ the top holds 112. The planned and built figures are compared below.
 Item                        Planned                 Built
 ==========================  ======================  =============================
 LANES                       4                       2
-Slice cells                 26,000                  38,910 (synthesis)
-Top cells                   12,000                  23,844 (synthesis)
-Binner cells                220,000                 About 335,000
-Slice outline               160 x 135 um            188.7 x 159.6 um
-Top outline                 690 x 322 um            About 805 x 371 um
-Top clock insertion share   320 ps                  330 ps
+Slice cells                 26,000                  39,518 (synthesis)
+Top cells                   12,000                  23,771 (synthesis)
+Binner cells                220,000                 About 340,000
+Slice outline               160 x 135 um            175.9 x 149.0 um
+Top outline                 690 x 322 um            About 754 x 350 um
+Top clock insertion share   320 ps                  320 ps
 ==========================  ======================  =============================
 
 11.2 Macro area
@@ -543,32 +543,32 @@ Total                                      14     7,443.7
 The slice flow sizes the outline from the synthesized area at 53% utilization, with
 the aspect of 1.185 that lets eight slices tile the top in two rows of four. Flops
 count at the size of their scan version, because scan insertion swaps them before
-placement. The synthesized slice at LANES = 2 has 8,118 um2 of cells, and with
-7,444 um2 of macros the core needs (8,118 + 7,444) / 0.53 = 29,362 um2. The core is
-186.57 x 157.41 um, and a margin of 1.08 um on each side for the pins gives a die of
-188.7 x 159.6 um. The width holds the eight banks along the south edge
-(8 x 16.72 = 133.8 um) with the two shared pin channels and the edge rows. The
+placement. The synthesized slice at LANES = 2 has 6,061 um2 of cells counted so, and
+with 7,444 um2 of macros the core needs (6,061 + 7,444) / 0.53 = 25,481 um2. The core
+is 173.77 x 146.88 um, and a margin of 1.08 um on each side for the pins gives a die of
+175.9 x 149.0 um. The width holds the eight banks along the south edge
+(8 x 16.72 = 133.8 um) with the four shared pin channels and the edge rows. The
 height holds the 42 um bank row, the 33.6 um RF band and the north band for the FIFO
 and coverage logic.
 
-The placement of this slice at the slow corner is listed below.
+The placement of this slice at the slow corner (run slice-place-3) is listed below.
 
 ==========================  ==============
 Result                      Value
 ==========================  ==============
-Worst setup slack           +6.9 ps
+Worst setup slack           +8.3 ps
 Total negative slack        0
 Utilization                 53%
-Die                         188.7 x 159.6 um
+Die                         175.9 x 149.0 um
 ==========================  ==============
 
 11.4 Top outline
 ----------------
 
-Four slices and three channels give a width of 4 x 188.7 + 3 x 12 = 790.8 um, and
-7 um at each end for the port pins and rings makes about 805 um. Two slice rows and
-the spine give a height of 2 x 159.6 + 40 = 359.2 um, and 6 um at each edge makes
-about 371 um. The aspect is 2.2:1.
+Four slices and three channels give a width of 4 x 175.9 + 3 x 12 = 739.6 um, and
+7 um at each end for the port pins and rings makes about 754 um. Two slice rows and
+the spine give a height of 2 x 149.0 + 40 = 338.0 um, and 6 um at each edge makes
+about 350 um. The aspect is 2.15:1.
 
 11.5 Input FIFO depth
 ---------------------
@@ -600,15 +600,15 @@ slice cell budget.
 
 The insertion delay from the core port to any register is limited to 595 ps, and to
 350 ps within a slice. The farthest slice clock pin (column 3, at the centre of its
-port edge) lies about 7 + 3 x 200.7 + 94.4 = 703 um east of the west port and 20 um
-off the spine centre, so the trunk is about 723 um long. On M6 with the
-double-width rule a buffered wire takes about 0.39 ps/um at SS, or 282 ps, and the
-port driver and root buffer add about 40 ps, which gives 322 ps. The top's share is
-set to 330 ps, which leaves 8 ps for balancing the eight slice pins. Inside a slice
-about 7,000 sinks are reached in five buffer levels, and 260 ps is allowed (limit
-350). The sum is 330 + 260 = 590 ps, 5 ps inside the 595 ps limit. Top flops are
-balanced to the same 590 ps. The margin is small, so the trial trunk on the first top
-floorplan must confirm the wire delay before the slice clock tree is fixed.
+port edge) lies about 7 + 3 x 187.9 + 88.0 = 659 um east of the west port and 20 um
+off the spine centre, so the trunk is about 679 um long. On M6 with the
+double-width rule a buffered wire takes about 0.39 ps/um at SS, or 265 ps, and the
+port driver and root buffer add about 40 ps, which gives 305 ps. The top's share is
+320 ps, which leaves 15 ps for balancing the eight slice pins. Inside a slice
+about 8,000 sinks are reached in five buffer levels, and 260 ps is allowed (limit
+350). The sum is 320 + 260 = 580 ps, 15 ps inside the 595 ps limit. Top flops are
+balanced to the same 580 ps. The trial trunk on the first top floorplan must confirm
+the wire delay before the slice clock tree is fixed.
 
 Skew is limited to 100 ps overall and 80 ps within a slice. The eight slice clock
 pins are balanced to within 20 ps of each other, so 80 + 20 = 100 ps.
@@ -636,11 +636,11 @@ Item                          Count    Each (mW)   Total (mW)
 ``fakeram_256x64``            8        2.0         16.0
 ``fakeregfile_128x64``        4        2.0         8.0
 ``fakeram7_256x32``           2        1.0         2.0
-Slice logic                   38,910   0.0005      19.5
-Slice                                              45.5
-Eight slices                  8        45.5        364.0
-Top logic                     23,844   0.0005      11.9
-Binner                                             375.9
+Slice logic                   39,518   0.0005      19.8
+Slice                                              45.8
+Eight slices                  8        45.8        366.4
+Top logic                     23,771   0.0005      11.9
+Binner                                             378.3
 ============================  =======  ==========  ===========
 
 11.9 Flush latency

@@ -16,7 +16,9 @@ Run               Commit   Stage       WNS (ps)   TNS (ns)  Hold    Overflow  DR
 ================  =======  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 slice-place-1     69ff44f  placement   -490.3     -1,464    --      --        --     15,673 (53.4%)   `slice_place_1.rst`_
 slice-place-2     3a9ae7d  placement   +6.9       0.0       --      --        --     13,515 (53.0%)   `slice_place_2.rst`_
+slice-place-3     e34271d  placement   +8.3       0.0       --      --        --     13,603 (53.0%)   `slice_place_3.rst`_
 ================  =======  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _slice_place_2.rst: slice_place_2.rst
+.. _slice_place_3.rst: slice_place_3.rst

@@ -30,10 +30,11 @@ The worst paths are now output ports and the fl_ready inputs::
     fl_valid (output)                     212.0  204.1    7.9 (MET)
     u_flush_engine/u_data_gate.u_icg/ENA  1156.3 1121.7   34.6 (MET)
 
-The picture ``slice_place_2.png`` shows the eight banks along the south edge
+The picture of the placed slice showed the eight banks along the south edge
 in facing pairs, the four RFs and two link SRAMs in the middle band, and all
 pins on the north edge. Logic gathers toward the port edge and the middle
-band, and the area between the band and the banks is sparse.
+band, and the area between the band and the banks is sparse. Run
+slice-place-3 has the same floorplan, and its picture is kept.
 
 2. Open
 =======

@@ -15,7 +15,7 @@ eight times. The top (`binner`) holds the eight slices and a central spine with
 the broadcast, flush merge, release minimum and AHB registers. The core clock
 runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
-![Placed slice, run slice-place-2](runs/slice_place_2.png)
+![Placed slice, run slice-place-3](runs/slice_place_3.png)
 
 ## Status
 
@@ -33,17 +33,17 @@ are at the SS corner (0.63 V, 100 C) with 5% derates and ideal clocks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.25 ns | slice placed, worst setup slack +6.9 ps, TNS 0 | slice-place-2, 3a9ae7d |
+| Core clock | 1.25 ns | slice placed, worst setup slack +8.3 ps, TNS 0 | slice-place-3, e34271d |
 | Fabric clock | 2.5 ns | not placed yet | open |
-| Slice cells | 26,000 planned, 52,000 ceiling | 38,910 synthesized (LANES = 2) | slice-place-2, 3a9ae7d |
-| Top cells | 12,000 planned, 24,000 ceiling | 23,844 synthesized, slices as black boxes | top synthesis, 200c835 |
+| Slice cells | 26,000 planned, 52,000 ceiling | 39,518 synthesized (LANES = 2; 56,678 at LANES = 4) | slice-place-3, e34271d |
+| Top cells | 12,000 planned, 24,000 ceiling | 23,771 synthesized, slices as black boxes | top synthesis, e34271d |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
-| Slice utilization | 53% | 53.0% placed | slice-place-2, 3a9ae7d |
-| SLVT share per level | at most 35% | slice 23.3%, top 7.4% of synthesized cells | synthesis, 3a9ae7d and 200c835 |
-| `prim_rate_pct` | at least 95 | 100 | bench run workload, f2ae2f4 |
-| `append_rate_pct` | at least 95 | 100 | bench run append_burst, f2ae2f4 |
-| `flush_rate_pct` | at least 95 | 92.8 (open) | bench run frame_drain, f2ae2f4 |
-| `flush_latency_cycles` | at most 17 | 9 | bench run cap_latency, f2ae2f4 |
+| Slice utilization | 53% | 53.0% placed | slice-place-3, e34271d |
+| SLVT share per level | at most 35% | slice 24.2%, top 7.0% of synthesized cells | slice-place-3 and top synthesis, e34271d |
+| `prim_rate_pct` | at least 95 | 100 | bench run workload, e34271d |
+| `append_rate_pct` | at least 95 | 100 | bench run append_burst, e34271d |
+| `flush_rate_pct` | at least 95 | 99.5 | bench run frame_drain, e34271d |
+| `flush_latency_cycles` | at most 17 | 9 | bench run cap_latency, e34271d |
 | Clock insertion | 595 ps from the core port, 350 ps in a slice | no clock tree yet | open |
 | Clock skew | 100 ps overall, 80 ps in a slice | no clock tree yet | open |
 | Static IR drop | 2.5% (0.6% slice, 1.9% top) | no routed grid yet | open |
