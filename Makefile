@@ -11,16 +11,20 @@ PYTHON     ?= python3
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Each step is a target of its own, so that a failing step leaves the others
-# running and the summary counts every step.
-CI_STEPS := model-test cells-selftest function slice-ci slice-cells binner-synth binner-cells \
+# running and the summary counts every step. The function step, whose mutants
+# take about 25 minutes, runs beside the flow steps with its log kept apart.
+CI_STEPS := model-test cells-selftest slice-ci slice-cells binner-synth binner-cells \
             early-slice early-binner
 
-.PHONY: all ci test $(CI_STEPS) signoff clean
+.PHONY: all ci test function $(CI_STEPS) signoff clean
 
 all: ci
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)/ci
+	@($(MAKE) --no-print-directory function > $(BUILD)/ci/function.log 2>&1; \
+	  echo $$? > $(BUILD)/ci/function.status) & \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
@@ -29,6 +33,14 @@ ci:
 	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
 	  fi; \
 	done; \
+	wait; \
+	echo "=== function"; \
+	cat $(BUILD)/ci/function.log; \
+	if [ "$$(cat $(BUILD)/ci/function.status 2>/dev/null)" = 0 ]; then \
+	  passed=$$((passed + 1)); echo "=== function passed"; \
+	else \
+	  failed=$$((failed + 1)); echo "=== function FAILED"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
