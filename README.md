@@ -61,7 +61,7 @@ steps that passed and failed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs, about 20 minutes |
+| `make ci` | everything CI runs, about 30 minutes with the mutants beside the slice flow |
 | `make test` | model tests, cell-list self-test and the function checks |
 | `make slice-place` | slice synthesis, floorplan, grid, scan, placement and picture |
 | `make binner-synth` | top synthesis with the slices as black boxes |
