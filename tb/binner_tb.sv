@@ -150,6 +150,13 @@ module binner_tb;
   int           needed      [logic [23:0]];
   int           outstanding;
 
+  // Merge shares during a frame-end drain
+  localparam int SHARE_LIMIT = 64;
+
+  int           drain_refs  [int];
+  int           turn_gap    [SLICES];
+  int           worst_gap   = 0;
+
   // Configuration as the core holds it
   int           cap_low       = 256;
   int           cap_high      = 256;
@@ -223,6 +230,8 @@ module binner_tb;
     frame_refs.delete();
     order_queue.delete();
     needed.delete();
+    drain_refs.delete();
+    foreach (turn_gap[s]) turn_gap[s] = 0;
     frames_in    = 0;
     frames_out   = 0;
     open_tile    = -1;
@@ -288,6 +297,7 @@ module binner_tb;
         if (last >= 0) tile_queue[t][last].closes = 1'b1;
       end
       touched_list.delete();
+      foreach (turn_gap[s]) turn_gap[s] = 0;
       frames_in++;
       return;
     end
@@ -306,6 +316,7 @@ module binner_tb;
       entry.cap_high = cap_high[10:0];
       entry.closes   = 1'b0;
       tile_queue[t].push_back(entry);
+      drain_refs[frames_in * SLICES + tile_slice(t)]++;
       if (!touched[t]) begin
         touched[t] = 1'b1;
         touched_list.push_back(t);
@@ -359,7 +370,24 @@ module binner_tb;
     needed[entry.seq]--;
     frame_refs[int'(entry.frame)]--;
     outstanding--;
+    drain_refs[int'(entry.frame) * SLICES + tile_slice(tile)]--;
     refs_out++;
+  endfunction
+
+  // A draining slice must get a generation in every round of the merge
+  function automatic void check_share(int slice);
+    turn_gap[slice] = 0;
+    if (frames_out >= frames_in) return;
+    for (int s = 0; s < SLICES; s++) begin
+      int key;
+
+      key = frames_out * SLICES + s;
+      if (s == slice || !drain_refs.exists(key) || drain_refs[key] == 0) continue;
+      turn_gap[s]++;
+      if (turn_gap[s] > worst_gap) worst_gap = turn_gap[s];
+      if (turn_gap[s] > SHARE_LIMIT)
+        fail($sformatf("slice %0d waited %0d generations with its frame-end drain pending", s, turn_gap[s]));
+    end
   endfunction
 
   function automatic void model_beat(logic [143:0] beat);
@@ -421,6 +449,7 @@ module binner_tb;
     if (final_last) begin
       open_tile = -1;
       tile_gen[tile] = tile_gen[tile] + 4'd1;
+      check_share(tile_slice(tile));
     end else begin
       open_tile = tile;
       open_gen  = beat[131:128];
@@ -777,6 +806,10 @@ module binner_tb;
 
   task automatic wait_sent();
     while (send_queue.size() > 0 || prim_valid) @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent_or(int limit);
+    for (int i = 0; i < limit && (send_queue.size() > 0 || prim_valid); i++) @(posedge core_clk);
   endtask
 
   task automatic wait_drained(int quiet = 64);
@@ -1186,6 +1219,18 @@ module binner_tb;
     send_frame_end();
     wait_drained();
 
+    // Free list exhausted behind a blocked east port
+    ready_percent = 0;
+    send_rect(0, 0, 79, 49);
+    for (int i = 0; i < 16; i++) send_rect(0, 0, 79, 15);
+    wait_sent_or(3000);
+    core_cycles(1500);
+    note($sformatf("watermark: prim_ready %0d with the free list exhausted", prim_ready));
+    ready_percent = 100;
+    wait_binned();
+    send_frame_end();
+    wait_drained();
+
     early_ok = 1'b0;
     set_watermark(16);
     for (int i = 0; i < 64; i++) send_window(i % 10, (i / 10) % 12);
@@ -1254,7 +1299,39 @@ module binner_tb;
 
     send_frame_end();
     wait_drained(80);
+
+    // Slice 1 reaches a long walk after the other slices
+    set_cap(1);
+    ready_percent = 0;
+    for (int i = 0; i < 48; i++) send_tile(slice_tile(1));
+    send_shape(corner_shape());
+    for (int i = 0; i < 200; i++) begin
+      int tile;
+
+      do tile = $urandom_range(TILE_COUNT - 1, 0);
+      while (tile_slice(tile) == 1);
+      send_tile(tile);
+    end
+    core_cycles(400);
+    ready_percent = 100;
+    send_frame_end();
+    wait_drained(80);
   endtask
+
+  // Full-screen box whose edges leave only tile (77, 48) covered
+  function automatic shape_t corner_shape();
+    shape_t shape;
+
+    shape.attr = random_attr();
+    shape.xmin = 0;
+    shape.xmax = 2559;
+    shape.ymin = 0;
+    shape.ymax = 1567;
+    shape.a    = '{1, -1, 0};
+    shape.b    = '{0, 0, 1};
+    shape.c    = '{-2464, 2495, -1536};
+    return shape;
+  endfunction
 
   // ===========================================================================
   // Run: release_span
@@ -1286,7 +1363,8 @@ module binner_tb;
 
   task automatic core_reset_traffic(int count);
     for (int i = 0; i < count; i++) begin
-      if (i % 4 == 0) send_window($urandom_range(9, 0), $urandom_range(11, 0));
+      if (i % 50 == 49) send_rect(0, 0, 79, 49);
+      else if (i % 4 == 0) send_window($urandom_range(9, 0), $urandom_range(11, 0));
       else send_tile($urandom_range(TILE_COUNT - 1, 0));
     end
   endtask
@@ -1301,6 +1379,7 @@ module binner_tb;
 
     // Full FIFOs and queues behind a blocked east port
     ready_percent = 0;
+    for (int i = 0; i < 6; i++) send_rect(0, 0, 79, 49);
     core_reset_traffic(400);
     core_cycles(300);
     note($sformatf("core_reset: prim_ready %0d with the east port blocked", prim_ready));
@@ -1319,6 +1398,7 @@ module binner_tb;
     ahb_expect(REG_ID, ID_VALUE);
     ready_percent = 100;
     wait_ready();
+    repeat (9) send_tile(tile_id(37, 12));
     core_reset_traffic(200);
     send_frame_end();
     wait_drained();
@@ -1338,6 +1418,7 @@ module binner_tb;
     wait_ready();
     wait_init();
     ahb_expect(REG_CAP, 8);
+    repeat (17) send_tile(tile_id(37, 12));
     core_cycles(200);
     ready_percent = 100;
     send_frame_end();
@@ -1532,6 +1613,7 @@ module binner_tb;
     endcase
 
     check_status();
+    note($sformatf("longest wait of a draining slice %0d generations", worst_gap));
     note($sformatf("%0d words, %0d beats, %0d references, %0d frames", words_total, beats_out, refs_out,
                    frames_done));
     $display("BENCH PASS");
