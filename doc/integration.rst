@@ -1,6 +1,6 @@
-==============================
+============================
 Boxtel-BIN integration notes
-==============================
+============================
 
 1. Block
 ========

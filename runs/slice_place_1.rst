@@ -1,6 +1,6 @@
-========================================
+===========================================
 slice-place-1: first placement of the slice
-========================================
+===========================================
 
 The slice RTL of commit 69ff44f (LANES = 4) was taken through ORFS synthesis
 and the project's floorplan, grid, scan and placement stages with

@@ -1,6 +1,6 @@
-===========================================
+=======================================
 slice-place-2: placement with LANES = 2
-===========================================
+=======================================
 
 The slice RTL of commit 3a9ae7d (LANES = 2, inputs registered) was taken
 through ``make slice-ci``, which runs ORFS synthesis and the project's

@@ -1,6 +1,6 @@
-==================================================
+==============================================
 slice-place-3: placement from a clean checkout
-==================================================
+==============================================
 
 This run is ``make ci`` on a clean checkout of commit e34271d, without the
 function step, with an empty home folder. It repeats slice-place-2 on the RTL

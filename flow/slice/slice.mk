@@ -10,7 +10,8 @@ SLICE_SDC      := $(SLICE_ROOT)/flow/binner_slice.sdc
 FLOW_HOME      ?= /opt/orfs/flow
 OPENROAD       ?= openroad
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-ci
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-ci \
+        slice-cts slice-route slice-gds slice-views
 
 # Each stage depends on a checksum file that changes only when the content of
 # one of its inputs changes, so a touched but unchanged file redoes nothing.
@@ -105,3 +106,86 @@ slice-check: $(SLICE_BUILD)/placed.odb
 # Every stage stops on its own failures: a constraint that matches nothing,
 # an illegal macro, an unconnected supply or an unconstrained endpoint.
 slice-ci: $(SLICE_BUILD)/placed.odb slice-check
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+SLICE_OPENROAD_8 = env $(SLICE_ENV) $(OPENROAD) -no_init -exit -threads 8
+
+$(SLICE_BUILD)/cts.md5: slice-always $(SLICE_BUILD)/placed.odb
+	$(call slice_checksum,$(SLICE_BUILD)/placed.odb $(SLICE_SDC) $(SLICE_FLOW)/load.tcl \
+	  $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/5_cts.tcl)
+
+$(SLICE_BUILD)/5_cts.odb: $(SLICE_BUILD)/cts.md5
+	time $(SLICE_OPENROAD_8) -log $(SLICE_BUILD)/logs/5_cts.log $(SLICE_FLOW)/5_cts.tcl
+
+slice-cts: $(SLICE_BUILD)/5_cts.odb
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+$(SLICE_BUILD)/route.md5: slice-always $(SLICE_BUILD)/5_cts.odb
+	$(call slice_checksum,$(SLICE_BUILD)/5_cts.odb $(SLICE_SDC) $(SLICE_FLOW)/load.tcl \
+	  $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/6_route.tcl)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.md5
+	time $(SLICE_OPENROAD_8) -log $(SLICE_BUILD)/logs/6_route.log $(SLICE_FLOW)/6_route.tcl
+
+$(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/final.odb
+
+$(SLICE_BUILD)/routed.png: $(SLICE_BUILD)/final.odb $(SLICE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen SLICE_PICTURE=routed \
+	  $(SLICE_OPENROAD_8) -log $(SLICE_BUILD)/logs/picture_routed.log $(SLICE_FLOW)/picture.tcl
+
+slice-route: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/routed.png
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The technology file lists its LEFs relative to the DEF's folder, so KLayout
+# streams from there. Without that the GDS loses its vias with only a warning.
+# The memories are abstracts with no layout, which GDS_ALLOW_EMPTY lets pass.
+SLICE_LEFS = $(SLICE_BUILD)/klayout_tech.lef \
+             $(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(SLICE_PLATFORM)/lef/$(macro).lef)
+SLICE_GDS  = $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/klayout.lyt: $(SLICE_BUILD)/final.odb
+	cp $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $@ \
+	  --lef-files $(SLICE_LEFS) \
+	  --reference-dir $(SLICE_BUILD)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/klayout.lyt
+	cd $(SLICE_BUILD) && GDS_ALLOW_EMPTY='fake.*' time klayout -zz \
+	  -rd design_name=binner_slice \
+	  -rd in_def=final.def \
+	  -rd in_files="$(SLICE_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=final.gds \
+	  -rd tech_file=klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/7_gds.log 2>&1 || { tail -20 logs/7_gds.log; exit 1; }
+
+slice-gds: $(SLICE_BUILD)/final.gds
+
+# -----------------------------------------------------------------------------
+# Views for the top
+# -----------------------------------------------------------------------------
+# One openroad session a corner, each from the SDC without the driving cell
+SLICE_VIEW_CORNERS = slow typical fast
+SLICE_VIEW_TAG_slow    = SS
+SLICE_VIEW_TAG_typical = TT
+SLICE_VIEW_TAG_fast    = FF
+
+$(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef \
+                            $(SLICE_SDC) $(SLICE_FLOW)/8_views.tcl
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  SLICE_CORNER=$$corner BLOCK_VIEWS=1 $(SLICE_OPENROAD_8) \
+	    -log $(SLICE_BUILD)/logs/8_views_$$corner.log $(SLICE_FLOW)/8_views.tcl || exit 1; \
+	done
+	touch $@
+
+slice-views: $(SLICE_BUILD)/views.stamp

@@ -21,9 +21,11 @@ runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
 The design is **not signed off**. The RTL of both levels, the specification,
 the reference and protocol models, the testbench and the slice flow through
-placement are in. Clock trees, routing, GDS and the top's physical design are
-not built yet, so every layout, timing and power check of `signoff` stands open
-in `signoff/pending`.
+placement are in, and the slice meets setup at placement. The slice's clock
+tree and global route have run once (slice-cts-1) and miss insertion, skew and
+setup; its detailed routing, GDS and views, and the whole top-level physical
+design, are not built yet. Every layout, timing and power check of `signoff`
+therefore stands open in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,8 +46,8 @@ are at the SS corner (0.63 V, 100 C) with 5% derates and ideal clocks.
 | `append_rate_pct` | at least 95 | 100 | bench run append_burst, e34271d |
 | `flush_rate_pct` | at least 95 | 99.5 | bench run frame_drain, e34271d |
 | `flush_latency_cycles` | at most 17 | 9 | bench run cap_latency, e34271d |
-| Clock insertion | 595 ps from the core port, 350 ps in a slice | no clock tree yet | open |
-| Clock skew | 100 ps overall, 80 ps in a slice | no clock tree yet | open |
+| Clock insertion | 595 ps from the core port, 350 ps in a slice | slice 300 to 400 ps at SS, about 2,300 pins over 350 ps (open) | slice-cts-1, 3a9ae7d |
+| Clock skew | 100 ps overall, 80 ps in a slice | slice about 100 ps (open) | slice-cts-1, 3a9ae7d |
 | Static IR drop | 2.5% (0.6% slice, 1.9% top) | no routed grid yet | open |
 | Channels between slices | at most 12 um | top not floorplanned yet | open |
 
@@ -64,6 +66,7 @@ steps that passed and failed.
 | `make ci` | everything CI runs, about 30 minutes with the mutants beside the slice flow |
 | `make test` | model tests, cell-list self-test and the function checks |
 | `make slice-place` | slice synthesis, floorplan, grid, scan, placement and picture |
+| `make slice-cts`, `slice-route`, `slice-gds`, `slice-views` | the slice's clock tree, routing, GDS, LEF and Liberty (first pass, not yet clean) |
 | `make binner-synth` | top synthesis with the slices as black boxes |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make platform` | the yield-approved copy of the ASAP7 platform under `build/platform` |
