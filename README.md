@@ -46,6 +46,7 @@ are at the SS corner (0.63 V, 100 C) with 5% derates and ideal clocks.
 | `append_rate_pct` | at least 95 | 100 | bench run append_burst, e34271d |
 | `flush_rate_pct` | at least 95 | 99.5 | bench run frame_drain, e34271d |
 | `flush_latency_cycles` | at most 17 | 9 | bench run cap_latency, e34271d |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 15 of 20 | function check, 07a198e |
 | Clock insertion | 595 ps from the core port, 350 ps in a slice | slice 300 to 400 ps at SS, about 2,300 pins over 350 ps (open) | slice-cts-1, 3a9ae7d |
 | Clock skew | 100 ps overall, 80 ps in a slice | slice about 100 ps (open) | slice-cts-1, 3a9ae7d |
 | Static IR drop | 2.5% (0.6% slice, 1.9% top) | no routed grid yet | open |
