@@ -61,6 +61,17 @@ foreach column {0 1 2} {
   lappend column_edges [expr {([$left xMax] + [$right xMin]) / 2}]
 }
 
+# The clock tree gives each column one register tree and each clock gate
+# a tree of its own. A link between flops of two trees sees their whole
+# difference in arrival as hold, so the flops of one gate stay together.
+proc tree_of {flop} {
+  set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return column
+}
+
 set core_groups [dict create]
 set fabric_flops {}
 foreach flop $scan_flops {
@@ -76,7 +87,7 @@ foreach flop $scan_flops {
           incr column
         }
       }
-      dict lappend core_groups $column [list $x $y $flop]
+      dict lappend core_groups $column [list $x $y $flop [tree_of $flop]]
     }
     fabric_clk {
       lappend fabric_flops [list $x $y $flop]
@@ -143,14 +154,43 @@ foreach slice $slices {
 
 set chains_file [open $build/scan_chains.txt w]
 puts $chains_file "# chain scan_in scan_out length elements (flop, or slice/chain for a slice segment)"
+# A column's flops run tree by tree, west to east by each tree's mean x,
+# and snake within a tree. The four strips are then equal shares of that
+# order, so a chain crosses from one tree to the next only a few times.
+proc tree_order {flops} {
+  set trees [dict create]
+  foreach entry $flops {
+    dict lappend trees [lindex $entry 3] $entry
+  }
+  set keyed {}
+  dict for {tree members} $trees {
+    set sum 0
+    foreach entry $members {
+      incr sum [lindex $entry 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach tree [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[snake [lindex $tree 1]]
+  }
+  return $ordered
+}
+
+set tree_links 0
 foreach column {0 1 2 3} {
-  set flops [lsort -integer -index 0 [dict get $core_groups $column]]
+  set flops [tree_order [dict get $core_groups $column]]
   set count [llength $flops]
   set lower [lindex $slices $column]
   set upper [lindex $slices [expr {$column + 4}]]
   foreach strip {0 1 2 3} {
     set chain [expr {4 * $column + $strip}]
-    set order [snake [lrange $flops [expr {$strip * $count / 4}] [expr {($strip + 1) * $count / 4 - 1}]]]
+    set order [lrange $flops [expr {$strip * $count / 4}] [expr {($strip + 1) * $count / 4 - 1}]]
+    foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+      if {[tree_of $previous] ne [tree_of $next]} {
+        incr tree_links
+      }
+    }
     set elements [lmap flop $order {list [$flop findITerm SI] [$flop findITerm QN]}]
     set names    [lmap flop $order {$flop getName}]
     foreach slice [list $lower $upper] {
@@ -165,6 +205,8 @@ foreach column {0 1 2 3} {
     utl::info FLW 854 "Chain $chain holds [llength $order] top flops and two slice chains"
   }
 }
+
+utl::info FLW 856 "$tree_links core chain links cross from one clock tree to another"
 
 set order    [snake $fabric_flops]
 set elements [lmap flop $order {list [$flop findITerm SI] [$flop findITerm QN]}]

@@ -43,7 +43,7 @@ report_binner_corners 6_grt
 # (GRT-0228) in the middle of the setup repair.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 883 "Placement is not legal after repair: $message"

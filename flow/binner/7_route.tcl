@@ -27,7 +27,9 @@ detailed_route \
 # ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour has its own implant, so every flavour needs fillers
+write_db $build/7_routed.odb
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 885 "Placement is not legal after fill: $message"
 }
