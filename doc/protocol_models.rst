@@ -123,7 +123,7 @@ The model was cut down until it ran within the time limit. It leaves out the
 following parts of the design.
 
 * One descriptor FIFO of two entries serves both lanes. The specification has
-  one FIFO per lane served in round-robin order.
+  one descriptor register per lane served in round-robin order.
 * The chunk prefetch is folded into the grant, and the lanes compare against
   ``WATERMARK + LANES``. In the RTL each lane holds two prefetched chunks that no
   other lane can use, and a victim slot waits behind the append already in U0. The

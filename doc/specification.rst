@@ -126,7 +126,7 @@ Unit                Function                                              Memori
                     link SRAM, 8 copies for the banks
 ``chunk_alloc``     Free-chunk prefetch, bump allocation of unused        Two 256x32 SRAMs
                     chunks, free list, chain links
-``flush_engine``    Descriptor FIFO, chain walk, beat assembly, chain
+``flush_engine``    Descriptor registers, chain walk, beat assembly, chain
                     splice onto the free list, markers
 ``live_tracker``    Live-reference counts by epoch for the release
                     report
@@ -222,9 +222,9 @@ U2, so U3 also holds the final walk write for the first update after reset. The
 update loop (compare, bypass select, count, cap compare and next-state select) is
 the critical path of the slice and lies beside the RFs.
 
-A lane stalls on a full descriptor FIFO, a full write queue, a link write not yet
-accepted, or a missing prefetched chunk. The descriptor is written into the FIFO by
-U1 itself.
+A lane stalls on a full descriptor register, a full write queue, a link write not
+yet accepted, or a missing prefetched chunk. The descriptor is written into the
+register by U1 itself.
 
 4.6 Cap
 -------
@@ -282,9 +282,10 @@ last two chunks with no append to use them. No flush is pending, so the slice st
 4.8 Flush engine
 ----------------
 
-Each lane has a two-entry descriptor FIFO, and the flush engine takes descriptors
-from them in round-robin order. For each descriptor it walks the chain and reads rows 0 and 1 of a chunk, then rows 2
-and 3, from two banks at a time, which gives one four-reference beat per cycle. The
+Each lane has one descriptor register, and the flush engine takes descriptors
+from them in round-robin order. A lane writes its register only once the engine
+has taken the previous descriptor. For each descriptor it walks the chain and
+reads rows 0 and 1 of a chunk, then rows 2 and 3, from two banks at a time, which gives one four-reference beat per cycle. The
 final beat carries the staged reference when the count is odd, sets the last flag on
 the final reference, and zeroes the unused slots. After the walk the chain is spliced
 onto the free list. The engine sends at most 16 beats that have not been retired,
@@ -526,7 +527,7 @@ Unit                                    Cells     Basis
 ``update_lane`` (4)                     4,000     About 250 flops and 750 gates per lane
 Bin-store write path                    3,000     Lane write queues, eight bank arbiters and ports
 ``chunk_alloc``                         1,100     Pointers, free count, prefetch, link arbiters
-``flush_engine``                        3,000     Descriptor FIFOs, output FIFO, 16 beats of epochs
+``flush_engine``                        3,000     Descriptor registers, output FIFO, 16 beats of epochs
 ``live_tracker``                        1,600     16 epoch counters, fold counter, floor
 Ports, clock gates, control             600       Output registers, configuration registers
 Hold and repair buffers                 2,800     SRAM input hold and long-net repair
@@ -766,7 +767,7 @@ Figure                      Run            Result  Target
 ==========================  =============  ======  =======
 ``prim_rate_pct``           workload       100     95
 ``append_rate_pct``         append_burst   100     95
-``flush_rate_pct``          frame_drain    99.5    95
+``flush_rate_pct``          frame_drain    98.2    95
 ``flush_latency_cycles``    cap_latency    9       17
 ==========================  =============  ======  =======
 
@@ -859,7 +860,7 @@ No.  Rule
 3    The live-tracker increment is made with the append, and a primitive stays in the
      slice report until its last increment.
 4    A row write enters its bank queue no later than the descriptor that covers it
-     enters the descriptor FIFO.
+     enters the descriptor register.
 5    The free count that the lanes compare is a register loaded every cycle, and each
      lane takes at most one grant per load. The compare is against
      ``WATERMARK + 3*LANES`` because of the prefetch and the append ahead of a
@@ -889,11 +890,14 @@ Run                Content
 =================  ================================================================
 workload           Sustained one- and two-tile primitives, ``prim_rate_pct``
 append_burst       2x2 windows in every slice from empty, ``append_rate_pct``
-frame_drain        Frame-end drain of full bins, ``flush_rate_pct``
+frame_drain        Frame-end drain of one-chunk bins in every slice, then of
+                   two-chunk chains in one lane of slice 0 alone, ``flush_rate_pct``
+                   as the lower rate, at least 95 on both
 cap_latency        Cap hits with no other flush, ``flush_latency_cycles``
 bypass_distance    One bin at distances 1, 2 and 3 and across stalls
-watermark          Storage held at the watermark, victims and recovery, WATERMARK 1
-                   and 2 with fresh bins allocating in both lanes at 4 to 8 free
+watermark          WATERMARK 511, at which every allocation is a watermark hit
+                   and each victim is checked, then storage held at the
+                   watermark, victims and recovery, WATERMARK 1 and 2 with fresh bins allocating in both lanes at 4 to 8 free
                    chunks, and with the east port stalled
 frame_order        Back-to-back frames with an uneven drain and CAP = 1
 release_fold       One live reference after everything older retired, at many
@@ -905,8 +909,22 @@ core_reset         A full primitive buffer of 4,096 entries and a core reset alo
                    in mid-traffic and an access in the first cycle after
 fabric_reset       Fabric reset alone while idle and in mid-traffic, access in the
                    first cycle after
-cap_limits         CAP at 1 and 1023, and CAP written below live counts
+cap_limits         CAP at 1 and 1023, CAP written below live counts, and a bin
+                   one short of CAP behind a blocked east port while the lane
+                   takes other appends
 =================  ================================================================
+
+The slice's own mutants check catches 26 of 30 mutants over all modules and 19 of
+20 in control logic on this testbench. Four of the five survivors change nothing
+that the ports define. Two change macro output bits that no reader uses (bit 30 of
+a link word, and bit 62 of a bin-store row while its bank is not read), one keeps
+the lane clock gate open, and one raises ``count_valid`` during a release-span walk,
+when ``count_add`` is always 0. The fifth moves the read hold for the third entry of
+a lane write queue from its own bank to the other seven. That entry stays there for
+one cycle, because a lane with three queued writes wins its bank's next round, and
+no flush read depends on it before it moves up. The mutant therefore only delays
+some flush reads while write queues are full, and this specification sets no rate
+for that case.
 
 Every run checks at the ports that ``release_seq`` never moves backwards, that it
 holds the expected number while a core reset is in effect and until the next word,

@@ -1124,16 +1124,31 @@ module binner_tb;
   // Run: frame_drain
   // ===========================================================================
 
-  task automatic run_frame_drain();
-    int unsigned start;
+  // Beats per 100 cycles from the first beat of a frame-end drain to its end-of-frame beat
+  task automatic drain_rate(output real rate);
     int unsigned first_beat;
-    int unsigned beats;
+    int unsigned start;
+    int unsigned frames_before;
+
+    gap_percent   = 0;
+    start         = beats_out;
+    frames_before = frames_done;
+    send_frame_end();
+    wait (beats_out > start);
+    first_beat = cycle;
+    wait (frames_done > frames_before);
+    rate = 100.0 * (beats_out - start) / (cycle - first_beat + 1);
+  endtask
+
+  task automatic run_frame_drain();
+    real short_rate;
+    real chain_rate;
 
     set_cap(1023);
     ready_percent = 100;
     gap_percent   = 10;
 
-    // Bins of 4 and 8 references
+    // Bins of 4 and 8 references in every slice
     for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
       for (int w = 0; w < 40; w++) send_window(w % 10, w / 10);
     end
@@ -1142,16 +1157,24 @@ module binner_tb;
     end
     wait_binned();
     if (beats_out != 0) fail("beats before the frame end with CAP 1023");
-
-    gap_percent = 0;
-    send_frame_end();
-    wait (beats_out > 0);
-    first_beat = cycle;
-    start      = beats_out;
-    wait (frames_done > 0);
-    beats = beats_out - start + 1;
-    $display("FIGURE flush_rate_pct %0.1f", 100.0 * beats / (cycle - first_beat + 1));
+    drain_rate(short_rate);
     wait_drained();
+
+    // Chains of two chunks, all in lane 0 of slice 0, so that the slice alone sets the pace. An
+    // odd count of bins puts each chain's tail and the next chain's head in the same link SRAM,
+    // where the splice of one chain meets the walk of the next.
+    gap_percent = 10;
+    for (int repeat_index = 0; repeat_index < 16; repeat_index++) begin
+      for (int b = 0; b < 95; b++) send_tile(lane_tile(0, 0, b));
+    end
+    wait_binned();
+    drain_rate(chain_rate);
+    wait_drained();
+
+    note($sformatf("frame_drain: %0.1f beats per 100 cycles with one-chunk bins, %0.1f with two-chunk chains",
+                   short_rate, chain_rate));
+    $display("FIGURE flush_rate_pct %0.1f", short_rate < chain_rate ? short_rate : chain_rate);
+    if (short_rate < 95.0 || chain_rate < 95.0) fail("frame-end drain below 95 beats per 100 cycles");
   endtask
 
   // ===========================================================================
@@ -1297,6 +1320,7 @@ module binner_tb;
 
   task automatic run_watermark();
     max_cycles = 100000;
+    victim_rule();
     set_cap(1023);
     ready_percent = 100;
 
@@ -1641,6 +1665,55 @@ module binner_tb;
     wait_drained_within(8000, $sformatf("%0d spare chunks, frame-end drain", spare));
   endtask
 
+  // Every lane of every slice appends to the bins named by index
+  task automatic send_lane_bins(int index);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < LANES; lane++) send_tile(lane_tile(slice, lane, index));
+    end
+  endtask
+
+  task automatic expect_held(int index, int references, string when);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tile;
+
+        tile = lane_tile(slice, lane, index);
+        if (tile_queue[tile].size() != references)
+          fail($sformatf("WATERMARK 511, %s: bin %0d of slice %0d lane %0d holds %0d references, expected %0d",
+                         when, index, slice, lane, tile_queue[tile].size(), references));
+      end
+    end
+  endtask
+
+  // WATERMARK 511 puts every allocation under the watermark, so the victim of each one is known
+  task automatic victim_rule();
+    set_cap(1023);
+    set_watermark(511);
+    early_ok      = 1'b1;
+    ready_percent = 100;
+
+    // The ninth append emits the first eight and clears the largest-bin register
+    repeat (9) send_lane_bins(0);
+    wait_binned();
+    expect_held(0, 1, "nine appends");
+
+    // An empty register inserts no victim slot
+    send_lane_bins(1);
+    wait_binned();
+    expect_held(0, 1, "fresh bin after a whole-chunk emit");
+    expect_held(1, 1, "fresh bin after a whole-chunk emit");
+
+    // The register now names bin 1, which is the victim of the next fresh bin
+    send_lane_bins(2);
+    wait_binned();
+    expect_held(0, 1, "second fresh bin");
+    expect_held(1, 0, "second fresh bin");
+    expect_held(2, 1, "second fresh bin");
+
+    send_frame_end();
+    wait_drained();
+  endtask
+
   task automatic low_watermark_cases();
     for (int spare = 4; spare <= 8; spare++) low_storage_corner(spare);
     low_storage_sweep(1, 31, 0);
@@ -1820,11 +1893,45 @@ module binner_tb;
   // Run: cap_limits
   // ===========================================================================
 
+  // Behind a blocked east port a long chain walk fills the flush output, and the next cap's
+  // descriptor waits for it. A bin one short of CAP must not hold its lane, so appends to other
+  // bins of the lane are still binned and the west port keeps taking words.
+  task automatic cap_one_short();
+    int unsigned words_before;
+    int unsigned start;
+
+    set_cap(128);
+    ready_percent = 0;
+
+    // Walk stalled, descriptor waiting, bin one short
+    repeat (128) send_tile(lane_tile(0, 0, 20));
+    repeat (128) send_tile(lane_tile(0, 0, 21));
+    repeat (127) send_tile(lane_tile(0, 0, 22));
+    wait_sent();
+    core_cycles(100);
+
+    // Six references in each of eight fresh bins
+    words_before = words_total;
+    for (int i = 0; i < 48; i++) send_tile(lane_tile(0, 0, 23 + i % 8));
+    start = cycle;
+    while (words_total - words_before < 48) begin
+      @(posedge core_clk);
+      if (cycle - start > 1000)
+        fail($sformatf("%0d of 48 words taken with a bin one short of CAP and the east port blocked",
+                       words_total - words_before));
+    end
+
+    ready_percent = 100;
+    send_frame_end();
+    wait_drained();
+  endtask
+
   task automatic run_cap_limits();
     int          tile;
     logic [23:0] gap_seq;
 
     ready_percent = 100;
+    cap_one_short();
 
     // Written 0 stores 1
     set_cap(0);

@@ -123,6 +123,16 @@ package binner_tb_pkg;
     return tile_id(4 * $urandom_range(19, 0) + slice % 4, 2 * $urandom_range(24, 0) + slice / 4);
   endfunction
 
+  // Tile of one bin of a slice and lane, counted in bin order
+  function automatic int lane_tile(int slice, int lane, int index);
+    int local_x;
+    int local_y;
+
+    local_y = index / 10;
+    local_x = 2 * (index % 10) + ((local_y + lane) % 2);
+    return tile_id(4 * local_x + slice % 4, 2 * local_y + slice / 4);
+  endfunction
+
   // Tile of the same slice and lane, another bin-state row
   function automatic int lane_partner(int tile, int step);
     return tile_id((tile_x(tile) + 16 * step) % TILES_X, tile_y(tile));
