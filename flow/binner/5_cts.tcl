@@ -134,9 +134,10 @@ foreach pair {0 1} {
 }
 
 # Double width and spacing on M6 and M7, where the trunk runs, for every
-# trunk net and the port's own net. The lower layers keep their default
-# width, because wider joints to pins and vias on M2 to M5 are not
-# rectangles and break the rectangle-only rule.
+# trunk net. The lower layers keep their default width, because wider joints
+# to pins and vias on M2 to M5 are not rectangles and break the
+# rectangle-only rule. The port's own net, 2 um long, keeps the default rule
+# for the same reason: its wide M6 wire met the pin in three notches.
 set widths   {}
 set spacings {}
 foreach name {M6 M7} {
@@ -145,7 +146,7 @@ foreach name {M6 M7} {
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach net [concat [list $clock_net] $trunk_nets] {
+foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
