@@ -26,7 +26,7 @@ top-cts-1         aee3ef1*  clock tree  +3.7       0.0       +7.8    --        -
 top-route-1       aee3ef1*  det. rt.    -12.3      -0.029    -8.1    0         162    6,311 (spine)    `top_route_1.rst`_
 top-route-2       e350278*  global rt.  -100.9     -16.2     -10.5   0         --     5,050 (spine)    `top_route_2.rst`_
 top-grt-3         53b0f6b   global rt.  -253.5     -16.9     -54.4   0         --     stopped in hold  `top_grt_3.rst`_
-slice-route-2     ecb78c4   global rt.  -53.3      -3.93     -9.7    0         --     14,321 (56%)     `slice_route_2.rst`_
+slice-route-2     ecb78c4   det. rt.    -43.9      -1.83     -11.1   0         0      14,419 (56%)     `slice_route_2.rst`_
 top-route-3       f066a51   det. rt.    -108.6     -0.645    -21.8   0         3      5,010 (spine)    `top_route_3.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 

@@ -26,3 +26,40 @@ third pass, when a function run of the top (its synthesis for mutants took
 
 Two detailed routes take 41 GB of the machine's 47 GB, so nothing else may
 run beside them. The route was started again from ``6_grt.odb``.
+
+2. Detailed routing
+===================
+
+The second detailed route reached no violations after 2 h 7 min at 8 threads,
+with fill and extraction, beside the top's router for its first hour. Fill
+now places fillers of all three threshold flavours, and the routed database
+is saved before it::
+
+    [INFO DRT-0199]   Number of violations = 17464.
+    [INFO DRT-0199]   Number of violations = 2620.
+    [INFO DRT-0199]   Number of violations = 1756.
+    [INFO DRT-0199]   Number of violations = 82.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0782] 0 routing violations after detailed routing
+
+Timing on the flow's own extraction, with its constraints, is listed below
+against global route.
+
+=====================  ==============  ===============
+Figure                 Global route    Detailed route
+=====================  ==============  ===============
+Setup WNS (SS)         -53.3 ps        -43.9 ps
+Setup TNS (SS)         -3.93 ns        -1.83 ns
+Hold WNS (FF)          -9.7 ps         -11.1 ps
+Hold TNS (FF)          -0.107 ns       -0.119 ns
+Register arrivals      285 to 365 ps   274.8 to 331.4 ps
+Memory arrivals        214 to 346 ps   200.4 to 320.1 ps
+Area                   14,321 um2      14,419 um2 (56%)
+=====================  ==============  ===============
+
+The setup misses are still the live tracker's ``flight_read[0]`` to
+``floor_epoch`` paths. The worst hold misses are broadcast inputs into the
+input register (``bc_data[233]`` to ``u_slice_in/word[233]``, -11.1 ps), whose
+input delay counts from the registers' mean arrival, and one coverage path
+(-7.9 ps). The routed picture is ``slice_route_2.png``.

@@ -15,7 +15,7 @@ eight times. The top (`binner`) holds the eight slices and a central spine with
 the broadcast, flush merge, release minimum and AHB registers. The core clock
 runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
-![Placed slice, run slice-place-3](runs/slice_place_3.png)
+![Routed slice, run slice-route-2](runs/slice_route_2.png)
 
 ## Status
 
@@ -23,12 +23,17 @@ The design is **not signed off**. RTL freeze is declared at commit e350278.
 After it, an RTL change needs a reason from a report, a review or a failing
 test, and coverage runs in CI (lines 99.2% and branches 99.4% of the RTL in the
 top's configuration). The specification, the reference and protocol models,
-the testbench and the flows of both levels are in. The slice has been taken through a new clock tree and global routing on the final RTL (run slice-route-1); its detailed routing was restarted after the machine ran out of memory and had not finished when this was written, so the slice has no routed database, GDS, routed views or whole sign-off run yet. The top has been
-floorplanned, placed, given its clock trunk and routed globally on interim
-slice views (runs top-place-1 to top-route-2), but its detailed routing has not
-finished, so it has no routed database, GDS or sign-off run yet. Every check
-that `signoff` has not passed on a final database stands open in
-`signoff/pending`, with the project's own checks under keys without a colon.
+the testbench and the flows of both levels are in.
+
+Both levels have now been taken through detailed routing from an empty build
+folder. The top (run top-route-3, commit f066a51) was placed and routed on
+interim slice views, written from the slice's clock-tree database, and ended
+with 3 router violations at its clock port, -108.6 ps setup on the scan-out
+ports and -21.8 ps hold in the release minimum on its own extraction. The
+slice (run slice-route-2) is described below with its sign-off state. No
+`signoff run` has been run whole at either level yet, so every check stands
+open in `signoff/pending`, with the project's own checks under keys without
+a colon.
 
 ## Targets and results
 
