@@ -105,3 +105,28 @@ slice of a column and cross the spine and the lower slice to the south edge.
 The hold misses are short paths inside the release minimum
 (``u_release_min.pair[39]`` to ``oldest_age[14]``, -21.8 ps at FF), which met
 hold on the global routes and lost it on the extracted wires.
+
+The routed top is drawn in ``top_route_3.png`` (supplies left out). The south
+pins (release, AHB, fabric clock and scan) sit together at the middle of the
+south edge, and every net to them runs down the channel between slices 1 and
+2. A scan output from the upper slice of column 0 or 3 therefore travels about
+400 um, which is where the scan-out setup misses come from. Spreading the scan
+pins along the south edge below their columns is the next change; it has not
+been made yet.
+
+5. Repair on the routed top (stopped)
+=====================================
+
+A first repair stage on the routed database (``8_eco.tcl``: routed
+parasitics, hold repair with placed cells locked, incremental global route
+and detailed route of the touched nets) was started on this database. Hold
+repair inserted only 12 buffers of the 352 endpoints it found::
+
+    [INFO RSZ-0046] Found 352 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+    [INFO FLW-0888] 1058 nets routed again after the repair
+
+Its detailed route still had 650 violations after its second pass when it was
+stopped to give the machine to the sign-off runs, so it has no result. Why
+hold repair stopped at 12 buffers has not been found yet.

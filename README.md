@@ -17,6 +17,8 @@ runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
 ![Routed slice, run slice-route-2](runs/slice_route_2.png)
 
+![Routed top, run top-route-3](runs/top_route_3.png)
+
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit e350278.
