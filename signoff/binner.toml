@@ -27,6 +27,7 @@ name = "binner_slice"
 lef  = "$slice_views/binner_slice.lef"
 gds  = "build/binner_slice/final.gds"
 lib  = { slow = "$slice_views/binner_slice_SS.lib", typical = "$slice_views/binner_slice_TT.lib", fast = "$slice_views/binner_slice_FF.lib" }
+report = "build/signoff_slice/report.json"
 
 [[macro]]
 name  = "fakeram_256x64"
