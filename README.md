@@ -27,15 +27,22 @@ test, and coverage runs in CI (lines 99.2% and branches 99.4% of the RTL in the
 top's configuration). The specification, the reference and protocol models,
 the testbench and the flows of both levels are in.
 
-Both levels have now been taken through detailed routing from an empty build
-folder. The top (run top-route-3, commit f066a51) was placed and routed on
-interim slice views, written from the slice's clock-tree database, and ended
-with 3 router violations at its clock port, -108.6 ps setup on the scan-out
-ports and -21.8 ps hold in the release minimum on its own extraction. The
-slice (run slice-route-2) is described below with its sign-off state. No
-`signoff run` has been run whole at either level yet, so every check stands
-open in `signoff/pending`, with the project's own checks under keys without
-a colon.
+Both levels have now been taken through detailed routing to GDS from an
+empty build folder. The slice (run slice-route-2, commit ecb78c4) routed with
+no violations. The top (run top-route-3, commit f066a51) was placed and routed
+on interim slice views, written from the slice's clock-tree database, and
+ended with 3 router violations at its clock port.
+
+`signoff run` has not yet been run whole at either level. Its timing, layout
+and decks groups were run on both routed levels (runs slice-so-part-1 and top-so-part-1, record
+in runs/signoff_part_1.rst; the top without decks). On the slice, placement,
+macros, grid, routing, antennas, power, IR drop (0.35%), DRC, LVS and the
+constraint checks passed, and setup (-49.3 ps), hold (-7.9 ps), clock slew
+and one data slew are open. On the top, setup (-110.1 ps, scan ports), hold
+(-21.8 ps, release minimum), port skew, slew, the slice's LEF (the top was
+built on interim views) and the clock port's notches are open, and power and
+IR drop wait for the slice's whole run. Every open check stands in
+`signoff/pending`, with the project's own checks under keys without a colon.
 
 ## Targets and results
 
@@ -46,24 +53,24 @@ from a run on interim slice views are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.25 ns | -53.3 ps at global route (live tracker paths), TNS -3.93 ns; hold -9.7 ps at FF | slice-route-1, f48805e |
-| Core clock, top | 1.25 ns | -100.9 ps at global route, interim slice views (estimate) | top-route-2, e350278 |
-| Fabric clock | 2.5 ns | +378.8 ps after the top's clock tree (estimate) | top-cts-1, aee3ef1 |
+| Core clock, slice | 1.25 ns | sign-off: setup -49.3 ps at SS (port path cfg_release_span, TNS -2.9 ns), hold -7.9 ps at FF; flow: -43.9 ps (live tracker) | slice-so-part-1, ecb78c4 |
+| Core clock, top | 1.25 ns | sign-off on the slice's routed views: setup -110.1 ps (scan_in to a flush-merge SI), scan-out ports -86.1 ps, hold -21.8 ps at FF (release minimum); top built on interim views (estimate) | top-so-part-1, f066a51 |
+| Fabric clock | 2.5 ns | +221.4 ps setup, +9.7 ps hold on the routed top's own extraction (estimate) | top-route-3, f066a51 |
 | Slice cells | 26,000 planned, 52,000 ceiling | 39,710 synthesized (LANES = 2) | slice-route-1, f48805e |
 | Top cells | 12,000 planned, 24,000 ceiling | 24,162 synthesized, slices as black boxes (over the ceiling by 162) | top-route-2, e350278 |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
-| Slice utilization | 53% | 53.0% placed, 56% after the clock tree and hold repair (open) | slice-route-1, f48805e |
-| SLVT share per level | at most 35% | slice 15.4%, top 3.4% of placed cells | check-area on slice-cts-2 and top-place-1 databases |
+| Slice utilization | 53% | 53.0% placed, 56% routed (open) | slice-route-2, ecb78c4 |
+| SLVT share per level | at most 35% | slice 14.7%, top 4.3% of cells | check-area on slice-route-2 and top-route-3 |
 | `prim_rate_pct` | at least 95 | 100 | bench run workload, e350278 |
 | `append_rate_pct` | at least 95 | 100 | bench run append_burst, e350278 |
-| `flush_rate_pct` | at least 95 | 99.5 | bench run frame_drain, e350278 |
+| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | bench run frame_drain, cdca88b |
 | `flush_latency_cycles` | at most 17 | 9 | bench run cap_latency, e350278 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 15 of 20 | function check, e350278 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30 and 15 of 20 (e350278); slice 26 of 30 and 19 of 20 (cdca88b) | function checks |
 | Coverage | 90% of lines and branches | 99.2% of lines, 99.4% of branches | function check, e350278 |
-| Clock insertion | 595 ps from the core port, 350 ps in a slice | slice registers 256 to 321 ps and memories 247 to 310 ps at placement; 285 to 365 ps on global-route estimates (open); top registers 585 to 628 ps and slice registers up to 649 ps from the core port (estimate, open) | slice-route-1, f48805e; top-cts-1, aee3ef1 |
-| Clock skew | 100 ps overall, 80 ps in a slice | slice 65 ps at placement, about 80 ps on global-route estimates (open); top register trees within 47 ps (estimate) | slice-route-1, f48805e; top-route-2, e350278 |
-| Static IR drop | 2.5% (0.6% slice, 1.9% top) | not measured yet | open |
-| Channels between slices | at most 12 um | 10.8 um | check-area on top-place-1 |
+| Clock insertion | 595 ps from the core port, 350 ps in a slice | slice registers 274.8 to 331.4 ps and memories 200.4 to 320.1 ps on the routed slice; top trees at 548 to 593 ps against slice registers at 559 ps on interim views (estimate, open until flat timing) | slice-route-2, ecb78c4; top-route-3, f066a51 |
+| Clock skew | 100 ps overall, 80 ps in a slice | slice registers within 56.6 ps on the flow's extraction; 83 clock pins over the 60 ps slew at TT (open) | slice-route-2, slice-so-part-1 |
+| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.35%; top not measured (needs the slice's whole run) | slice-so-part-1 |
+| Channels between slices | at most 12 um | 10.84 um | binner-check on top-route-3 |
 
 ## Running
 
