@@ -44,6 +44,13 @@ built on interim views) and the clock port's notches are open, and power and
 IR drop wait for the slice's whole run. Every open check stands in
 `signoff/pending`, with the project's own checks under keys without a colon.
 
+Of the project's own checks, check-area and check-cells-all have run on the
+final data of both levels. Flat timing, clock insertion and skew, and the scan
+shift simulation have not run on final data yet, and `make signoff` has not
+been run end to end. The routed top's registers are clocked at a mean of
+731 ps at SS on extracted wires, above the 595 ps insertion limit, and the
+top is to be rebuilt on the slice's own views.
+
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
