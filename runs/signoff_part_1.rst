@@ -68,3 +68,20 @@ pins at 1.25 ns, where the shift mode passes them with +849 ps. The top's
 registers are clocked at a mean of 730.6 ps at SS on the extracted routes,
 against 548 to 593 ps estimated at the clock-tree stage, so the top's trunk
 and trees are later on real wires than the estimate said.
+
+3. Clock insertion across both levels
+=====================================
+
+The project's check-clock ran on these runs' netlists and parasitics (both
+levels read flat at SS). It fails::
+
+    core_clk                  70769      661.4      893.4      231.9
+    g_slice[1].u_slice         7927      762.3      893.4      131.0  pin 568.6  insertion 324.8
+    g_slice[7].u_slice         7927      661.4      792.4      131.0  pin 470.8  insertion 321.6
+    clock_insertion FAIL insertion_ps 893.4 (limit 595) skew_ps 231.9 (limit 100) slice_insertion_ps 326.1 (limit 350) slice_skew_ps 131.0 (limit 80)
+
+The trunk brings the clock to the slice pins at 470.8 to 568.6 ps, where the
+clock-tree stage estimated 309 ps for all eight, so both the trunk's delay and
+its 98 ps spread between columns come from the routed wires. The slice's own
+131 ps spread includes its memories (200 to 331 ps); over its registers the
+sign-off run measured 70.6 ps.

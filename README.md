@@ -44,12 +44,14 @@ built on interim views) and the clock port's notches are open, and power and
 IR drop wait for the slice's whole run. Every open check stands in
 `signoff/pending`, with the project's own checks under keys without a colon.
 
-Of the project's own checks, check-area and check-cells-all have run on the
-final data of both levels. Flat timing, clock insertion and skew, and the scan
-shift simulation have not run on final data yet, and `make signoff` has not
-been run end to end. The routed top's registers are clocked at a mean of
-731 ps at SS on extracted wires, above the 595 ps insertion limit, and the
-top is to be rebuilt on the slice's own views.
+Of the project's own checks, check-area, check-cells-all and check-clock have
+run on the final data of both levels. Flat timing and the scan shift
+simulation have not run on final data yet, and `make signoff` has not
+been run end to end. On the partial runs' netlists and parasitics, check-clock
+puts the latest register 893 ps after the core port (limit 595 ps), because
+the trunk reaches the slice clock pins at 471 to 569 ps, not at the 317 ps
+estimated. The trunk is to be reworked, and the top rebuilt on the slice's
+own views.
 
 ## Targets and results
 
@@ -74,8 +76,8 @@ from a run on interim slice views are estimates.
 | `flush_latency_cycles` | at most 17 | 9 | bench run cap_latency, e350278 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30 and 15 of 20 (e350278); slice 26 of 30 and 19 of 20 (cdca88b) | function checks |
 | Coverage | 90% of lines and branches | 99.2% of lines, 99.4% of branches | function check, e350278 |
-| Clock insertion | 595 ps from the core port, 350 ps in a slice | slice registers 274.8 to 331.4 ps and memories 200.4 to 320.1 ps on the routed slice; top trees at 548 to 593 ps against slice registers at 559 ps on interim views (estimate, open until flat timing) | slice-route-2, ecb78c4; top-route-3, f066a51 |
-| Clock skew | 100 ps overall, 80 ps in a slice | slice registers within 56.6 ps on the flow's extraction; 83 clock pins over the 60 ps slew at TT (open) | slice-route-2, slice-so-part-1 |
+| Clock insertion | 595 ps from the core port, 350 ps in a slice | 893.4 ps from the core port (slice clock pins at 470.8 to 568.6 ps), 326.1 ps inside a slice (open) | check-clock on slice-so-part-1 and top-so-part-1 outputs |
+| Clock skew | 100 ps overall, 80 ps in a slice | 231.9 ps overall; 131.0 ps in a slice over registers and memories, 70.6 ps over registers (open) | check-clock and slice-so-part-1 |
 | Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.35%; top not measured (needs the slice's whole run) | slice-so-part-1 |
 | Channels between slices | at most 12 um | 10.84 um | binner-check on top-route-3 |
 
