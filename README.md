@@ -44,9 +44,9 @@ built on interim views) and the clock port's notches are open, and power and
 IR drop wait for the slice's whole run. Every open check stands in
 `signoff/pending`, with the project's own checks under keys without a colon.
 
-Of the project's own checks, check-area, check-cells-all and check-clock have
-run on the final data of both levels. Flat timing and the scan shift
-simulation have not run on final data yet, and `make signoff` has not
+Of the project's own checks, check-area, check-cells-all, check-clock and
+check-scan (all 4 slice and 17 top chains shift) have run on the final data
+of both levels. Flat timing has not run on final data yet, and `make signoff` has not
 been run end to end. On the partial runs' netlists and parasitics, check-clock
 puts the latest register 893 ps after the core port (limit 595 ps), because
 the trunk reaches the slice clock pins at 471 to 569 ps, not at the 317 ps
