@@ -30,6 +30,7 @@ slice-route-2     ecb78c4   det. rt.    -43.9      -1.83     -11.1   0         0
 top-route-3       f066a51   det. rt.    -108.6     -0.645    -21.8   0         3      5,010 (spine)    `top_route_3.rst`_
 slice-so-part-1   ecb78c4   sign-off    -49.3      -2.90     -7.9    0         0      14,339 (56.5%)   `signoff_part_1.rst`_
 top-so-part-1     f066a51   sign-off    -110.1     -0.222    -21.8   0         3      4,941 (spine)    `signoff_part_1.rst`_
+slice-so-1        ecb78c4   sign-off    -49.3      -2.90     -7.9    0         0      14,339 (56.5%)   `signoff_part_1.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst

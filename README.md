@@ -33,8 +33,13 @@ no violations. The top (run top-route-3, commit f066a51) was placed and routed
 on interim slice views, written from the slice's clock-tree database, and
 ended with 3 router violations at its clock port.
 
-`signoff run` has not yet been run whole at either level. Its timing, layout
-and decks groups were run on both routed levels (runs slice-so-part-1 and top-so-part-1, record
+`signoff run` has been run whole on the slice once (run slice-so-1, build
+folder build/signoff_slice_whole, figures in runs/signoff.csv). It gave
+SIGNOFF FAIL only because it read the pending list as it stood when it
+started: every check whose row it found empty has passed, and with the
+list as committed the slice is open on structure (29 unread inputs), slack,
+clock slew and one data slew. The top has had no whole run yet. The timing,
+layout and decks groups were also run on both routed levels (runs slice-so-part-1 and top-so-part-1, record
 in runs/signoff_part_1.rst; the top without decks). On the slice, placement,
 macros, grid, routing, antennas, power, IR drop (0.35%), DRC, LVS and the
 constraint checks passed, and setup (-49.3 ps), hold (-7.9 ps), clock slew
