@@ -74,3 +74,7 @@ min = 95
 [[goal]]
 figure = "bench_flush_latency_cycles"
 max = 17
+
+[[goal]]
+figure = "die_area_um2"
+max = 253000

@@ -26,3 +26,7 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 1.25
 uncertainty_ns = [0.010, 0.038]
+
+[[goal]]
+figure = "die_area_um2"
+max = 26221
