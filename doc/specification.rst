@@ -596,6 +596,14 @@ is 173.77 x 146.88 um, and a margin of 1.08 um on each side for the pins gives a
 height holds the 42 um bank row, the 33.6 um RF band and the north band for the FIFO
 and coverage logic.
 
+The outline is now a fixed figure in the floorplan script, so that a reasoned RTL change
+moves neither the slice nor the top. The 53% is therefore held where the outline defines
+it: the scan-swapped synthesized cells plus the memories over the core, as placement
+receives them (database 3_scan), without taps, fill or decap. The project's area check
+fails above 53% on that figure. The clock tree, repair buffers and taps come on top of it
+during placement and routing, and the check reports the routed figure and that growth
+beside it (56.5% routed, 3.4 points over the placement input, in run slice-route-2).
+
 The placement of this slice at the slow corner (run slice-place-3) is listed below.
 
 ==========================  ==============

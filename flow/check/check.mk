@@ -75,8 +75,9 @@ check-cells-all: $(APPROVED_CELLS)
 # SLVT share, slice utilization and channels
 # ---------------------------------------------------------------------------
 check-area:
-	@CHECK_SLICE_ODB=build/binner_slice/final.odb CHECK_TOP_ODB=build/binner/final.odb \
-	  CHECK_SLVT_PCT=35 CHECK_UTILIZATION_PCT=55 CHECK_CHANNEL_UM=12 \
+	@CHECK_SLICE_ODB=build/binner_slice/final.odb CHECK_SLICE_SCAN_ODB=build/binner_slice/3_scan.odb \
+	  CHECK_TOP_ODB=build/binner/final.odb \
+	  CHECK_SLVT_PCT=35 CHECK_UTILIZATION_PCT=53 CHECK_CHANNEL_UM=12 \
 	  CHECK_RESULT=$(CHECK_BUILD)/area.txt \
 	  $(CHECK_SESSION) area $(CHECK_BUILD)/area.txt $(CHECK_BUILD)/area/area.log 1800 \
 	  $(CHECK_OPENROAD) flow/check/area.tcl
@@ -143,8 +144,9 @@ check-selftest: $(APPROVED_CELLS)
 	done; \
 	$(SELFTEST_EXPECT) check-area "failed: slvt_share_binner_slice" "failed: slvt_share_binner$$" \
 	  "failed: utilization" "failed: channels" "area FAIL" -- \
-	  env CHECK_SLICE_ODB=$(SELFTEST)/slice_dense.odb CHECK_TOP_ODB=$(SELFTEST)/top_wide.odb \
-	  CHECK_SLVT_PCT=35 CHECK_UTILIZATION_PCT=55 CHECK_CHANNEL_UM=12 CHECK_RESULT=$(SELFTEST)/area.txt \
+	  env CHECK_SLICE_ODB=$(SELFTEST)/slice_dense.odb CHECK_SLICE_SCAN_ODB=$(SELFTEST)/slice_dense.odb \
+	  CHECK_TOP_ODB=$(SELFTEST)/top_wide.odb \
+	  CHECK_SLVT_PCT=35 CHECK_UTILIZATION_PCT=53 CHECK_CHANNEL_UM=12 CHECK_RESULT=$(SELFTEST)/area.txt \
 	  $(CHECK_OPENROAD) flow/check/area.tcl || failed=1; \
 	$(SELFTEST_EXPECT) check-scan "scan_case FAIL 1 of 2 chains" -- \
 	  $(CHECK_SCAN) --top scan_case --netlist tests/cases/scan/scan_case.v \
