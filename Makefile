@@ -117,39 +117,23 @@ signoff-top:
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# The netlists and parasitics are the sign-off runs' own, and each mode's
-# constraints are those that sign-off read at the slow corner. The abstract
-# and timing views are each level's flow outputs, and the cell-list report
-# is that of check-cells-all. Every view must exist, so a missing one stops
-# the target.
-HANDOFF := $(BUILD)/handoff
+# Each level's GDS, netlist, parasitics and constraints are those of its
+# sign-off run, found through signoff/NAME.toml and the run's report.json,
+# and every one must be unchanged since that run. The slice's abstract and
+# timing views are those the top was signed off on, and the top's own are
+# written by top-views. A missing or changed input stops the target.
+HANDOFF ?= $(BUILD)/handoff
 
-views:
-	@rm -rf $(HANDOFF)
-	@set -e; \
-	collect() { \
-	  test -s "$$1" || { echo "views: missing $$1"; exit 1; }; \
-	  mkdir -p $$(dirname $(HANDOFF)/$$2); cp "$$1" $(HANDOFF)/$$2; echo "  $$2"; \
-	}; \
-	for level in binner_slice binner; do \
-	  if [ $$level = binner ]; then out=$(BUILD)/signoff_top; else out=$(BUILD)/signoff_slice; fi; \
-	  collect $(BUILD)/$$level/final.gds $$level/$$level.gds; \
-	  collect $$out/layout/final.v $$level/$$level.v; \
-	  for corner in SS TT FF; do \
-	    collect $$out/parasitics/$$corner.spef $$level/$$level.$$corner.spef; \
-	  done; \
-	  for mode in func shift; do \
-	    collect $$out/timing/$$mode/SS/effective.sdc $$level/$$level.$$mode.sdc; \
-	  done; \
-	done; \
-	for level in binner_slice binner; do \
-	  collect $(BUILD)/$$level/$$level.lef $$level/$$level.lef; \
-	  for corner in SS TT FF; do \
-	    collect $(BUILD)/$$level/$${level}_$$corner.lib $$level/$${level}_$$corner.lib; \
-	  done; \
-	done; \
-	collect $(BUILD)/check/cell_list.report cell_list_report.txt; \
-	echo "views: $(HANDOFF) holds $$(find $(HANDOFF) -type f | wc -l) files"
+.PHONY: top-views
+
+# The stamp is named in flow/binner/binner.mk, which is read further down
+top-views:
+	@$(MAKE) --no-print-directory $(BINNER_VIEWS_STAMP)
+
+views: top-views
+	$(PYTHON) flow/views.py --out $(HANDOFF) --cells $(APPROVED_CELLS) \
+	  --run binner_slice=$(CHECK_SLICE) --run binner=$(CHECK_TOP) \
+	  --views binner=$(BINNER_VIEW_DIR)
 
 # -----------------------------------------------------------------------------
 # Stage fragments

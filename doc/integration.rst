@@ -8,79 +8,353 @@ Boxtel-BIN integration notes
 The binner is delivered as one hard block, ``binner``, which holds eight copies of
 the hardened slice ``binner_slice`` and the spine logic between them. It sits between
 the GPU's setup unit (west), the rasterizer (east) and the primitive buffer and
-AHB-Lite fabric (south). The ports, formats and registers are given in the binner
-interface, and the design in the binner specification.
+AHB-Lite fabric (south). The block is 738.3 x 340.7 um and each slice 175.9 x
+149.0 um. The ports, formats and registers are given in the binner interface, and
+the design in the binner specification.
 
-2. Clocks and resets
-====================
+The block is not signed off (section 9). Its views are built from the best routed
+databases of both levels, and ``make views`` writes them for each level NAME into
+``build/handoff/NAME``. They are listed below, with CORNER one of SS, TT and FF and
+MODE one of func and shift.
 
-The clock and reset connections are listed below.
+=======================  ================================================================
+File                     Content
+=======================  ================================================================
+``NAME.gds``             Layout with fill, the file that sign-off checked
+``NAME.lef``             Abstract with pins and obstructions
+``NAME_CORNER.lib``      Timing model of the corner
+``NAME.v``               Final netlist as sign-off exported it, without fill, taps and
+                         decaps
+``NAME.CORNER.spef``     Parasitics that sign-off extracted from the final database
+``NAME.MODE.sdc``        Constraints of the mode as sign-off read them at SS
+``cell_list.report``     Every master of the netlist and of the routed database against
+                         the yield-approved list
+``manifest.txt``         Source and checksum of every view, and the sign-off verdict
+=======================  ================================================================
 
-================  =========  ==========================================================
-Port              Edge       Connection
-================  =========  ==========================================================
-``core_clk``      west       800 MHz core clock, shared with the setup unit and rasterizer
-``core_rst_n``    west       Core reset, asynchronous assertion at the port
-``fabric_clk``    south      400 MHz AHB-Lite clock, asynchronous to ``core_clk``
-``fabric_rst_n``  south      Fabric reset, asynchronous assertion at the port
-================  =========  ==========================================================
+Every view comes from the sign-off run of its level, and ``make views`` stops when an
+input is missing or has changed since that run. The slice's LEF and Liberty files
+are the ones that the top was built and signed off on, and the top's own are written
+from the signed-off database by ``make top-views``, one session a corner. The timing
+models are written in the func mode with ``scan_en`` left free, as the flow times
+the design. ASAP7 has one set of extraction rules, so the three SPEF files of a
+level are the same. The SDC of a mode counts the port budgets from the register
+nearest the mean clock arrival at SS (section 2.1), and sign-off picks that
+register again at TT and FF.
 
-Each reset is synchronized inside the block and must be held low for at least 8
-cycles of its own clock with that clock running. Either reset may be asserted alone.
-A core reset clears all binning state, and ``prim_ready`` rises within 400 core
-cycles after it ends. During a core reset alone, ``release_seq`` is loaded with the
-next expected sequence number, because nothing is referenced any more, and the
-sequence continues from that number. At power-up both resets must be low together
-for at least 8 fabric cycles. The sequence then restarts at 0 and ``release_seq``
-reads 0 before the first primitive. ``release_seq`` never moves backwards except at
-these two reloads. The rasterizer must hold ``flush_ready`` low until the core reset
-has taken effect at the fourth rising edge of ``core_clk``.
+2. Ports and timing
+===================
 
-The specification limits the clock insertion delay from the ``core_clk`` port to
-any register to 595 ps, which the setup unit and rasterizer assume for their own registers on the
-same clock.
+2.1 Budgets
+-----------
 
-3. Port timing
-==============
+Every output is driven from a register, and no input reaches an output in the same
+cycle. The constraints hold the ports to the budgets below at SS (0.63 V,
+100 C) with 5% on-chip variation, and hold is also checked at FF. A budget is the
+delay outside the block and counts from the mean clock arrival at the block's own
+port registers (section 3.2). Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver
+and outputs with a 5 fF load. The shift mode keeps the functional budgets.
 
-The block's constraints hold its ports to the budgets below at the SS corner
-(0.63 V, 100 C) with 5% on-chip variation, counted from the mean clock arrival at
-the block's port registers. The top level is not placed yet, so they are not yet
-shown met.
+=============  ======  ======================================  ========  ==========  ===========
+Interface      Edge    Ports                                   Clock     Input       Output
+                                                                         delay       delay
+=============  ======  ======================================  ========  ==========  ===========
+Primitive in   west    ``prim_valid``, ``prim_data``           core      500 ps
+Primitive in   west    ``prim_ready``                          core                  500 ps
+Flush out      east    ``flush_ready``                         core      625 ps
+Flush out      east    ``flush_valid``, ``flush_data``         core                  625 ps
+Release        south   ``release_seq``                         core                  675 ps
+AHB-Lite       south   ``ahb_*`` inputs and outputs            fabric    1.25 ns     1.25 ns
+Scan           south   ``scan_in[15:0]``, ``scan_out[15:0]``   core      625 ps      625 ps
+Scan           south   ``scan_in[16]``, ``scan_out[16]``       fabric    1.25 ns     1.25 ns
+Scan           south   ``scan_en``                             core      625 ps
+Scan           south   ``scan_en``                             fabric    1.25 ns
+Reset          west    ``core_rst_n``                          none      1.25 ns
+Reset          south   ``fabric_rst_n``                        none      1.25 ns
+=============  ======  ======================================  ========  ==========  ===========
 
-==================================  ==============  ==============
-Ports                               Input delay     Output delay
-==================================  ==============  ==============
-``prim_valid``, ``prim_data``       500 ps
-``prim_ready``                                      500 ps
-``flush_ready``                     625 ps
-``flush_valid``, ``flush_data``                     625 ps
-``release_seq``                                     675 ps
-``ahb_*``                           1.25 ns         1.25 ns
-==================================  ==============  ==============
+The reset ports are asynchronous. Each enters its own domain's two-flop synchronizer
+and is bounded to 1.25 ns from the port, without a hold check. In the func mode
+``scan_en`` is held at 0, the setup of ``scan_in`` and ``scan_out`` is not timed,
+and their hold is. The project's scan-port check proves on both final netlists that
+``scan_in`` reaches only scan data pins selected by ``scan_en``.
 
-Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF load.
+2.2 Pins
+--------
 
-4. Physical
-===========
+The west and east pins lie on M4 within the height of the spine, and ``core_clk``
+lands on M6 at the spine's centre, where the clock trunk starts. The south pins lie
+on M7, most of them near the middle of the edge. The scan pins of core chains 4c to
+4c+3 sit below column c (section 7).
 
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh, which is fed
-from bumps over the block. The west edge carries the core clock, core reset and the
-primitive port, the east edge the flush port, and the south edge the release port,
-the AHB-Lite port, the fabric clock and reset, and scan. The specification limits the static IR
-drop inside the block, slices included, to 2.5% of the supply at its power estimate.
+3. Clocks
+=========
 
-5. Test
+3.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other, and every crossing between them is
+a two-flop synchronizer or handshake data held until the synchronized request
+arrives. They are listed below.
+
+==============  ==========  ==========  ==========  =============  ============
+Clock           Edge        Func        Shift       Setup          Hold
+                            period      period      uncertainty    uncertainty
+==============  ==========  ==========  ==========  =============  ============
+``core_clk``    west        1.25 ns     10 ns       38 ps          10 ps
+``fabric_clk``  south       2.5 ns      10 ns       75 ps          10 ps
+==============  ==========  ==========  ==========  =============  ============
+
+In the ``func`` mode ``scan_en`` is 0. In the ``shift`` mode it is 1 and both clocks
+shift at 100 MHz.
+
+3.2 Insertion delay and skew
+----------------------------
+
+The specification limits the insertion delay from the ``core_clk`` port to any
+register to 595 ps and the skew to 100 ps. The setup unit and the rasterizer assume
+the same figures for their own registers on ``core_clk``. Within a slice the limits
+are 350 ps and 80 ps.
+
+The port budgets of section 2.1 count from the mean clock arrival at the block's
+port registers, so a neighbour meets them when its own registers see the clock at
+that arrival. The measured arrivals and the skew among the port registers are
+listed below, from sign-off run top-so-1, with the limit of port skew in the func
+mode.
+
+==============  ======  =============  ===========  ==============
+Clock           Corner  Mean arrival   Port skew    Limit of skew
+==============  ======  =============  ===========  ==============
+``core_clk``    SS      564.7 ps       19.9 ps      62.5 ps
+``core_clk``    TT      441.8 ps       18.3 ps      62.5 ps
+``core_clk``    FF      371.9 ps       17.2 ps      62.5 ps
+``fabric_clk``  SS      297.5 ps       3.3 ps       125 ps
+``fabric_clk``  TT      233.4 ps       3.0 ps       125 ps
+``fabric_clk``  FF      201.1 ps       2.8 ps       125 ps
+==============  ======  =============  ===========  ==============
+
+The project's clock check measures the whole core clock tree flat at SS, slice
+registers and memories included. Its figures on the outputs of runs slice-so-2 and
+top-so-1 are given below, with two figures of the sign-off runs. Insertion and skew
+are both over their limits, so the 595 ps that the neighbours assume does not hold
+yet.
+
+=====================================  ===================  ==========  ==========================
+Figure                                 Measured             Limit       Source
+=====================================  ===================  ==========  ==========================
+Insertion, core port to any sink       552.9 to 724.6 ps    595 ps      clock check
+Skew over all sinks                    171.7 ps             100 ps      clock check
+Slice clock pins                       363.3 to 403.1 ps                clock check
+Insertion inside a slice               320.6 to 323.5 ps    350 ps      clock check
+Skew inside a slice, with memories     131.0 ps             80 ps       clock check
+Skew inside a slice, registers only    70.6 ps              80 ps       sign-off, slice-so-2
+Clock slew of the top at TT            41.3 ps              60 ps       sign-off, top-so-1
+=====================================  ===================  ==========  ==========================
+
+These figures will change. The trunk of run top-route-4 was widened to three times
+the minimum width in run top-grt-5, which brought the slice clock pins on the global
+routes from 328.9 to 383.0 ps down to 315.1 to 370.9 ps. That trunk has not been
+routed in detail or signed off.
+
+4. Resets
+=========
+
+4.1 Each domain alone
+---------------------
+
+Each reset is synchronized inside the block, and every register is reset
+synchronously. A reset must be held low for at least 8 cycles of its own clock with
+that clock running. It takes effect at the fourth rising edge of its clock after the
+port falls and is released at the third rising edge after the port rises. Either
+reset may be asserted alone. The effect of each is given below.
+
+===================  ================================================================
+Reset                Effect
+===================  ================================================================
+Core alone           Clears all binning state, and references held in the block are
+                     dropped. ``prim_ready`` and ``flush_valid`` are low from the edge
+                     where the reset takes effect. Each slice writes every bin empty,
+                     which takes about 261 cycles after it leaves reset, and the
+                     fabric side sends the configuration again. ``prim_ready`` rises
+                     within 400 core cycles after ``core_rst_n`` rises. The expected
+                     sequence number is kept and ``release_seq`` is loaded with it,
+                     so the primitive buffer may free every entry.
+Fabric alone         Returns the AHB-Lite registers to their reset values. The core
+                     keeps its configuration until the next write, and binning, the
+                     east port and ``release_seq`` are not disturbed.
+===================  ================================================================
+
+4.2 Both together
+-----------------
+
+At power-up both resets must be asserted together with both clocks running, and
+``core_rst_n`` and ``fabric_rst_n`` must both be low for at least 8 cycles of
+``fabric_clk`` (20 ns) at the same time. The core domain then sets the expected
+sequence number and ``release_seq`` to 0, and the first word must carry ``seq`` 0.
+With a shorter overlap the two resets can act as resets alone, and ``release_seq``
+is undefined. ``release_seq`` never moves backwards except at this power-up load.
+Every core-domain output holds its power-up state until the core reset takes effect,
+so the rasterizer must hold ``flush_ready`` low until the fourth rising edge of
+``core_clk`` after ``core_rst_n`` falls.
+
+4.3 First access after a reset
+------------------------------
+
+The first access after each reset is answered as follows.
+
+=============================================  =================================================
+Access                                         Outcome
+=============================================  =================================================
+Word offered in the first cycle after a core   Not accepted, ``prim_ready`` is 0 until
+reset                                          initialization and the configuration are done
+Word transferred at the edge where a core      Dropped, and counted in the expected sequence
+reset takes effect                             number
+AHB access in the first cycle after a core     Fabric register OKAY, core register ERROR until
+reset                                          INIT reads 1
+AHB access in the first cycle after a fabric   Held with ``ahb_hreadyout`` low for three, two or
+reset                                          one wait states until the reset ends, then
+                                               decoded normally, reset values read
+=============================================  =================================================
+
+The testbench asserts each reset alone in mid-traffic and makes these accesses in
+its core_reset and fabric_reset runs, and a further run overlaps both resets by the
+shortest allowed time. All pass on the RTL and on the synthesized and final netlists
+in run top-so-1. The project's four-state simulation finds no unknown control output
+in the 600 cycles after reset.
+
+5. Scan
 =======
 
-Scan uses ``scan_en`` and 17 chains (``scan_in[16:0]``, ``scan_out[16:0]``) shifted
-at 100 MHz on both clocks. Chains 0 to 15 are on ``core_clk`` and chain 16 on
-``fabric_clk``. ``scan_en`` must be 0 in functional operation.
+Scan uses ``scan_en`` and 17 chains (``scan_in[16:0]``, ``scan_out[16:0]``) shifted at
+100 MHz. Every flop is a scan flop except the synchronizer stages. Core chain k runs
+through chain ``k mod 4`` of the lower slice k/4 and of the upper slice k/4 + 4 and
+through the top flops of column k/4. Chain 16 holds the fabric-domain flops. Clock
+gates take their test enable from ``scan_en``. ``scan_en`` must be 0 in functional
+operation, and with it low ``scan_out`` has no function.
 
-6. Hand-off status
+The chains of the final top of run top-route-4 are listed below with their lengths
+in flops, from the top's chain file and the slice's four chains of 1,977, 1,977,
+1,977 and 1,978 flops. The binner interface (section 2.6) gives the order of the
+segments within a chain.
+
+=========  =======  ===============  ==========  =======
+Chains     Clock    Slices           Top flops   Length
+=========  =======  ===============  ==========  =======
+0 to 2     core     0 and 4          434         4,388
+3          core     0 and 4          434         4,390
+4 to 6     core     1 and 5          727         4,681
+7          core     1 and 5          728         4,684
+8 to 10    core     2 and 6          346         4,300
+11         core     2 and 6          346         4,302
+12 to 14   core     3 and 7          301         4,255
+15         core     3 and 7          301         4,257
+16         fabric   none             147         147
+=========  =======  ===============  ==========  =======
+
+Only chain 16 has an odd length, so only its data leaves inverted. The project's
+scan-shift simulation shifts every chain of both final netlists by its listed
+length with the expected inversion.
+
+6. Power
+========
+
+The block has one supply (VDD and VSS). Its pins are the M9 straps, 3.2 um wide and
+50 um apart on each net, with VDD and VSS alternating 25 um apart. M8 runs along the
+rows below them, and M7 straps cross every slice at 10.8 um and pick up the slice's
+M6 supply straps.
+
+The IR analysis feeds the grid from bumps modelled as 16 um pads on the M9 straps,
+50 um apart on each net, with VDD and VSS offset by half a pitch in both directions.
+Each pad is taken as five points 4 um apart along its strap, which gives 490 VDD
+and 450 VSS points. The chip's bump plan must feed the straps at least this densely
+for the figures below to hold.
+
+The static drop is shared out between the levels, 0.6% to the slice from its M6 pins
+and 1.9% to the top from the bumps, 2.5% in all. The measured figures are given
+below.
+
+========  ======  ============================  ==========  =============
+Level     Net     Drop                          Limit       Run
+========  ======  ============================  ==========  =============
+Slice     VDD     0.29% (1.8 mV)                0.6%        slice-so-2
+Slice     VSS     0.35% (2.2 mV)                0.6%        slice-so-2
+Top       VDD     5.66% (35.7 mV)               1.9%        top-so-1
+Top       VSS     6.34% (39.9 mV)               1.9%        top-so-1
+========  ======  ============================  ==========  =============
+
+The top's drop is over its share and is open. Sign-off computed the power on the
+testbench's workload at SS as 75.3 mW a slice, 66.6 mW of it in the memories, and
+612.3 mW for the block, 602.4 mW of it in the eight slices.
+
+7. Slice placement
 ==================
 
-The block is not signed off yet. The RTL, constraints, testbench and the slice's
-placement are complete. The GDS, LEF, Liberty, netlist and parasitics of both levels
-are not built yet, and the scan chains are not stitched. The README lists what is
-closed and what is open.
+The top places the slice by the following rules, which a change of the floorplan
+must keep.
+
+- Slices k and k+4 share column k, 0 to 3 from west to east. The lower row holds
+  slices 0 to 3 in R0, with the port edge on top, and the upper row holds slices 4
+  to 7 mirrored about the x axis (MX), so that every port edge faces the spine.
+- The spine between the rows is 150 rows (40.5 um) high and holds all top logic,
+  the west and east port registers and the clock trunk.
+- The channels between neighbouring slices are 10.8 um wide against a limit of
+  12 um. Columns sit on the M5 pin pitch, so the slice pins fall on the top's M5
+  tracks.
+- No standard-cell rows lie under the slices or in the upper channels. The lower
+  channels keep rows for the south ports' buffers and repeaters.
+- The slice abstract blocks M1 to M6 over the whole slice, and its pins are on M5
+  along its port edge, with the clock pin at the centre. Top signals cross the
+  slices on M7 only. M1 to M6 are blocked in the upper channels except for a row's
+  height next to the spine.
+
+8. Estimates
+============
+
+The memories have a typical Liberty view only, which every corner reads, and the
+constraints derate their arcs by 10% each way to stand in for SS and FF. The
+following figures therefore rest on that model and are estimates.
+
+- Setup and hold of every path into or out of a memory at SS and FF, in the slice
+  and in the slice's Liberty views that the top is timed on.
+- The memory power (66.6 mW of the slice's 75.3 mW), the block's 612.3 mW, and the
+  static IR drop of both levels, which is computed from that power.
+- The clock arrival at the memory clock pins, whose load comes from that model, and
+  with it the slice skew of 131.0 ps.
+
+The memories are abstracts without layout, so they are empty cells in both GDS
+files. DRC and the traced connectivity check stop at their boundaries, and the
+chip's memory compiler must supply their layout.
+
+9. What was run
+===============
+
+Both levels ran the sign-off command whole in the func and shift modes, and neither
+is signed off. The verdicts are given below.
+
+===========  ==================================  ===========================================
+Run          Database                            Verdict and open items
+===========  ==================================  ===========================================
+slice-so-2   slice-route-2                       FAIL. Setup -49.3 ps at SS, hold -7.9 ps at
+                                                 FF, clock slew 95.2 ps at TT, one data slew
+top-so-1     top-route-4, supply pins            FAIL. Hold -6.8 ps at FF (20 endpoints),
+             connected                           slew on 211 pins, IR drop, 86 DRC width
+                                                 markers on the clock trunk, 778 registers
+                                                 unproved against the RTL, equivalence open
+===========  ==================================  ===========================================
+
+The project's own checks ran on the outputs of both runs. The cell list is clean on
+all six netlists and databases, the scan chains shift, and the four-state reset
+simulation passes. Utilization (56.5% against 55%), the clock insertion and skew of
+section 3.2, and flat timing across the levels (setup -43.9 ps at SS inside the
+slices, hold -16.0 ps at FF) fail.
+
+``make views`` ran on the databases of these two runs and its cell-list report is
+clean on both levels (section 1). The following have not been run.
+
+- ``make signoff`` from a clean checkout. Its steps ran one by one.
+- Detailed routing and sign-off of the widened clock trunk of run top-grt-5.
+- Any chip-level tool on the block's LEF, Liberty or SDC. The Liberty models were
+  written on the flow's own extraction of the final database, and the SPEF files
+  are sign-off's extraction of the same routing.
+- LVS with a transistor-level deck, which ASAP7 does not have. Sign-off traced the
+  metal of the GDS to the cell pins instead.

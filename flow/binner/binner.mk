@@ -200,3 +200,36 @@ $(BINNER_BUILD)/final.gds: $(BINNER_BUILD)/final.def $(BINNER_BUILD)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/7_gds.log 2>&1 || { tail -20 logs/7_gds.log; exit 1; }
 
 binner-gds: $(BINNER_BUILD)/final.gds
+
+# ---------------------------------------------------------------------------
+# Views for chip integration
+# ---------------------------------------------------------------------------
+# One openroad session a corner, timed on the slice's own views as sign-off
+# reads them. The views describe the database that sign-off judged, so this
+# target never rebuilds it: the stamp holds the checksums of every input,
+# and the views are written again only when one of them has changed. make
+# views then compares the database's checksum with the top's sign-off run.
+BINNER_VIEW_DIR     ?= $(BINNER_BUILD)
+BINNER_VIEWS_STAMP  := $(BINNER_VIEW_DIR)/views.stamp
+BINNER_VIEW_INPUTS   = $(abspath $(BINNER_BUILD))/final.odb $(abspath $(BINNER_BUILD))/final.spef \
+                       $(foreach tag,SS TT FF,$(SLICE_BUILD)/binner_slice_$(tag).lib) \
+                       $(BINNER_ROOT)/flow/binner.sdc $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_views.tcl
+BINNER_VIEW_OUTPUTS  = $(addprefix $(BINNER_VIEW_DIR)/,binner.lef binner_SS.lib binner_TT.lib binner_FF.lib)
+BINNER_VIEW_ENV      = PLATFORM_DIR=$(abspath $(APPROVED_PLATFORM)) BINNER_BUILD=$(abspath $(BINNER_BUILD)) \
+                       BINNER_SDC=$(BINNER_ROOT)/flow/binner.sdc BINNER_ROOT=$(BINNER_ROOT) \
+                       SLICE_VIEWS=$(SLICE_BUILD) BINNER_VIEW_DIR=$(abspath $(BINNER_VIEW_DIR))
+
+$(BINNER_VIEWS_STAMP): binner-always
+	@for file in $(BINNER_VIEW_INPUTS); do \
+	  test -s $$file || { echo "top-views: $$file is missing"; exit 1; }; \
+	done
+	@if sha256sum --status -c $@ 2>/dev/null && ls $(BINNER_VIEW_OUTPUTS) > /dev/null 2>&1; then \
+	  echo "top-views: $(BINNER_VIEW_DIR) is up to date"; \
+	else \
+	  mkdir -p $(BINNER_VIEW_DIR)/logs && rm -f $@ && \
+	  for corner in slow typical fast; do \
+	    env $(BINNER_VIEW_ENV) BINNER_CORNER=$$corner openroad -no_init -exit -threads 4 \
+	      -log $(BINNER_VIEW_DIR)/logs/8_views_$$corner.log $(BINNER_FLOW)/8_views.tcl || exit 1; \
+	  done && \
+	  sha256sum $(BINNER_VIEW_INPUTS) > $@; \
+	fi
