@@ -156,3 +156,21 @@ M7    Port budgets need an I/O clock with the             minor     No design ch
                                                                     corner, so the budgets hold at any
                                                                     insertion delay.
 ====  ==================================================  ========  ============================================  ====================================
+
+3. Live tracker retire selection
+================================
+
+The live tracker was changed to select the in-flight beat of the next retire one
+cycle ahead, which registers the selection before its fold and floor logic. The
+change was worked through in the same way, and the row continues the numbering.
+
+====  ==================================================  ========  ============================================  ====================================
+Row   Failing case                                        Severity  Fix                                           Covered by
+====  ==================================================  ========  ============================================  ====================================
+R17   A copy of the next retire's entry can miss a fold.  serious   The copy takes the entry's next fold flag,    bench run test=release_fold (a beat
+      If the copy is loaded at the edge at which the                so a fold at the loading edge reaches both.   held at the east port while 17
+      ring folds the slot of one of its references, a               An entry written at that edge is copied a     epochs of words pass). No run places
+      retire in the next cycle decrements the emptied               cycle late, so ``fl_retire`` must come at     a retire in the cycle right after
+      slot instead of the fold counter, and the slice               least two cycles after the transfer. The      the fold.
+      report stays below the newest number.                         merge returns it after three.
+====  ==================================================  ========  ============================================  ====================================

@@ -52,31 +52,17 @@ module binner_slice #(
   logic [8:0]   watermark;
   logic [22:0]  release_span;
 
+  // The port registers have no reset, so that every input pin drives a flop D
+  // pin. The top drives these ports from registers that the same core reset
+  // clears a cycle earlier, so in the cycle after rst falls they still hold
+  // reset values.
   always_ff @(posedge core_clk) begin
-    rst         <= core_rst;
-    slice_index <= slice_id;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      retire <= 1'b0;
-    end else begin
-      retire <= fl_retire;
-    end
-  end
-
-  // Configuration is registered at the edge and decoded a cycle later, which
-  // keeps the CAP decrement off the port paths
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      cap_setting       <= 10'd256;
-      watermark_setting <= 9'd16;
-      release_span      <= 23'h10_0000;
-    end else begin
-      cap_setting       <= cfg_cap;
-      watermark_setting <= cfg_watermark;
-      release_span      <= cfg_release_span;
-    end
+    rst               <= core_rst;
+    slice_index       <= slice_id;
+    retire            <= fl_retire;
+    cap_setting       <= cfg_cap;
+    watermark_setting <= cfg_watermark;
+    release_span      <= cfg_release_span;
   end
 
   // A cap hit is count + 1 >= CAP, compared as count >= CAP - 1, and CAP 0 acts as 1

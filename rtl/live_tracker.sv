@@ -67,7 +67,7 @@ module live_tracker (
   // fold counter like the count it was part of.
   logic [IN_FLIGHT-1:0][3:0]      flight_valid;
   logic [IN_FLIGHT-1:0][3:0][3:0] flight_slot;
-  logic [IN_FLIGHT-1:0][3:0]      flight_fold;
+  logic [IN_FLIGHT-1:0][3:0]      flight_fold_next;
   logic [3:0]                     flight_write;
   logic [3:0]                     flight_read;
   logic [3:0]                     sent_fold;
@@ -105,18 +105,25 @@ module live_tracker (
 
     // Fold flags follow the ring on the ungated clock
     logic [3:0] stored_fold;
+    logic [3:0] fold_next;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       for (int reference = 0; reference < 4; reference++) begin
         if (beat_sent && flight_write == 4'(entry)) begin
-          stored_fold[reference] <= sent_fold[reference];
+          fold_next[reference] = sent_fold[reference];
         end else if (advance && stored_slot[reference] == base[3:0]) begin
-          stored_fold[reference] <= 1'b1;
+          fold_next[reference] = 1'b1;
+        end else begin
+          fold_next[reference] = stored_fold[reference];
         end
       end
     end
 
-    assign flight_fold[entry] = stored_fold;
+    always_ff @(posedge clk) begin
+      stored_fold <= fold_next;
+    end
+
+    assign flight_fold_next[entry] = fold_next;
   end
 
   // Attributes, last flags and low sequence bits are not needed
@@ -130,37 +137,53 @@ module live_tracker (
     end
   end
 
+  logic [3:0] read_next;
+
+  assign read_next = rst ? '0 : flight_read + 4'(retire);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flight_write <= '0;
-      flight_read  <= '0;
     end else begin
       flight_write <= flight_write + 4'(beat_sent);
-      flight_read  <= flight_read + 4'(retire);
     end
+    flight_read <= read_next;
+  end
+
+  // Entry under the read pointer, registered
+  // It is selected a cycle ahead with the next pointer, which keeps the 16-way
+  // selection out of the fold and floor logic. The fold flag is copied from the
+  // entry's next state, so a fold at that edge reaches the copy too. An entry
+  // written at that edge is copied a cycle late, which is safe because its
+  // retire comes at least three cycles after beat_sent.
+  logic [3:0]      retire_valid;
+  logic [3:0]      retire_folded;
+  logic [3:0][3:0] retire_slots;
+
+  always_ff @(posedge clk) begin
+    retire_valid  <= flight_valid[read_next];
+    retire_slots  <= flight_slot[read_next];
+    retire_folded <= flight_fold_next[read_next];
   end
 
   // Retired references, by slot or below the ring's base
   logic [EPOCHS-1:0][2:0] retire_slot;
   logic [2:0]             retire_fold;
-
-  logic [3:0]      retire_valid;
-  logic [3:0]      retire_folded;
-  logic [3:0][3:0] retire_slots;
-
-  assign retire_valid  = flight_valid[flight_read];
-  assign retire_folded = flight_fold[flight_read];
-  assign retire_slots  = flight_slot[flight_read];
+  logic [2:0]             retire_base;
 
   always_comb begin
     retire_slot = '0;
     retire_fold = '0;
+    retire_base = '0;
     for (int reference = 0; reference < 4; reference++) begin
       if (retire && retire_valid[reference]) begin
         if (retire_folded[reference]) begin
           retire_fold = retire_fold + 1'b1;
         end else begin
           retire_slot[retire_slots[reference]] = retire_slot[retire_slots[reference]] + 3'd1;
+          if (retire_slots[reference] == base[3:0]) begin
+            retire_base = retire_base + 3'd1;
+          end
         end
       end
     end
@@ -192,23 +215,30 @@ module live_tracker (
   assign count_into_fold = count_any & (count_below | (advance & count_distance == '0));
 
   // Oldest folded epoch
-  logic [COUNT_BITS-1:0] folded;
-  logic [COUNT_BITS-1:0] fold_left;
+  // The floor tests compare counts for equality instead of testing the
+  // differences for zero, so that no subtraction lies ahead of them.
+  logic [COUNT_BITS-1:0] live_base;
+  logic                  fold_emptied;
+  logic                  folded_any;
+  logic                  count_older;
   logic [COUNT_BITS-1:0] fold_next;
   logic [15:0]           floor_next;
 
-  assign folded    = advance ? live[base[3:0]] - COUNT_BITS'(retire_slot[base[3:0]]) : '0;
-  assign fold_left = fold - COUNT_BITS'(retire_fold);
-  assign fold_next = fold_left + folded
+  assign live_base    = live[base[3:0]];
+  assign fold_emptied = fold == COUNT_BITS'(retire_fold);
+  assign folded_any   = advance & (live_base != COUNT_BITS'(retire_base));
+  assign count_older  = (base - count_epoch) > (base - floor_epoch);
+
+  assign fold_next = fold - COUNT_BITS'(retire_fold)
+                   + (advance ? live_base - COUNT_BITS'(retire_base) : '0)
                    + (count_into_fold ? COUNT_BITS'(count_add) : '0);
 
   always_comb begin
     floor_next = floor_epoch;
-    if (fold_left == '0 && folded != '0) begin
+    if (fold_emptied && folded_any) begin
       floor_next = base;
     end
-    if (count_into_fold && count_below
-        && ((fold_left == '0 && folded == '0) || (base - count_epoch) > (base - floor_epoch))) begin
+    if (count_any && count_below && ((fold_emptied && !folded_any) || count_older)) begin
       floor_next = count_epoch;
     end
   end

@@ -37,16 +37,12 @@ module slice_in (
   logic         word_valid;
   logic [255:0] word;
 
+  // No reset, so that bc_valid reaches the flop without a gate. The top's
+  // column register is cleared a cycle ahead of rst, which keeps word_valid low
+  // in the cycle after rst falls.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      word_valid <= 1'b0;
-    end else begin
-      word_valid <= bc_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    word <= bc_data;
+    word_valid <= bc_valid;
+    word       <= bc_data;
   end
 
   // ===========================================================================

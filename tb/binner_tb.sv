@@ -1415,6 +1415,7 @@ module binner_tb;
     int held_late;
 
     release_order_cases();
+    release_flight_fold();
 
     set_cap(2);
     ready_percent = 100;
@@ -1544,6 +1545,34 @@ module binner_tb;
       send_frame_end();
       wait_drained(40);
     end
+  endtask
+
+  // ===========================================================================
+  // Beat held across a fold, part of release_fold
+  // ===========================================================================
+
+  // The beat leaves its slice but not the east port while 17 epochs of empty words pass,
+  // so the ring folds the epoch of a reference that is still in flight
+  task automatic release_flight_fold();
+    logic [23:0] held;
+
+    wait_drained(40);
+    set_cap(1);
+    ready_percent = 0;
+    held = next_seq;
+    send_tile(slice_tile($urandom_range(7, 0)));
+    repeat (17 * 256) send_shape(empty_shape());
+    wait_sent();
+    core_cycles(40);
+    if (outstanding != 1) fail($sformatf("%0d references held instead of 1", outstanding));
+    if (release_seq != held)
+      fail($sformatf("release_seq %06h with %06h held across a fold", release_seq, held));
+
+    ready_percent = 100;
+    wait_drained(40);
+    if (release_seq != next_seq)
+      fail($sformatf("release_seq %06h after the folded reference retired, expected %06h", release_seq,
+                     next_seq));
   endtask
 
   // ===========================================================================
