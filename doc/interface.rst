@@ -115,9 +115,13 @@ Port                Dir  Width  Clock      Description
 ``scan_out``        out  17     both       Chain outputs
 ==================  ===  =====  =========  ===================================================
 
-With ``scan_en`` low, ``scan_in`` is ignored and ``scan_out`` has no function. Until
-the chains are stitched in the flow, slices k and k+4 both take ``scan_in[4k+3:4k]``,
-``scan_in[16]`` is unused and ``scan_out`` is tied to 0.
+With ``scan_en`` high, every rising edge of a chain's clock shifts that chain by one
+flop. Chain k (0 to 15) runs from ``scan_in[k]`` through chain ``k mod 4`` of slice
+k/4 and then the same chain of slice k/4 + 4, and ends in the top's core-domain
+flops of column k/4 before ``scan_out[k]``. Chain 16 holds the fabric-domain flops.
+Every scan flop passes its inverted output to the next one, so a chain of odd length
+delivers the shifted data inverted. With ``scan_en`` low, ``scan_in`` is ignored and
+``scan_out`` has no function.
 
 2.7 Valid and ready
 -------------------

@@ -114,8 +114,9 @@ set_output_delay {*}$fabric_edge -min 0    [get_ports {scan_out[16]}]
 if {$mode eq "func"} {
   # scan_in reaches only deselected SI pins when scan_en is low
   set_false_path -setup -from [get_ports {scan_in[*]}]
-  # Before the chains are stitched (no scan flop yet) scan_out is tied low
-  # and no path reaches it, so its exception is made only after stitching.
+  # Before stitching, scan_out[16] is tied low and scan_out[0..15] come from
+  # slice views whose own chains may not be stitched yet, so no path need
+  # reach them and the exception is made only once the top has scan flops.
   if {[llength [get_cells -quiet -filter {ref_name =~ SDFH*} *]] > 0} {
     # scan_out has no function while scan_en is low (interface, section 2.6)
     set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -95,7 +95,6 @@ module ahb_regs (
 
   // Access state
   response_t   response;
-  logic        ready_state;
   logic        held_access;
   logic [1:0]  held_age;
   logic [9:0]  access_index;
@@ -144,10 +143,6 @@ module ahb_regs (
   // ===========================================================================
   // Fabric side, access decode
   // ===========================================================================
-
-  // An address phase taken while the synchronized reset is still asserted after fabric_rst_n rises
-  // is held, and its data phase waits until the logic leaves reset and decodes it.
-  assign ahb_hreadyout = ready_state & ~held_access;
 
   assign address_phase = ahb_hsel & ahb_transfer & ahb_hready & ahb_hreadyout;
   assign core_ready    = fabric_init & ~fabric_core_rst;
@@ -210,10 +205,14 @@ module ahb_regs (
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       response         <= RESPONSE_READY;
-      ready_state      <= 1'b1;
       ahb_hresp        <= 1'b0;
       write_phase      <= 1'b0;
       snap_request     <= 1'b0;
+
+      // An address phase taken while the synchronized reset is still asserted after fabric_rst_n
+      // rises is held, and its data phase waits in wait states until the logic leaves reset and
+      // decodes it.
+      ahb_hreadyout    <= ~address_phase & ~(held_access & (held_age != 2'd3));
 
       // The synchronized reset ends at most three cycles after an access is held, so an older
       // held access belongs to a reset that was asserted again and is dropped.
@@ -244,13 +243,13 @@ module ahb_regs (
         RESPONSE_READY, RESPONSE_ERROR_SECOND, RESPONSE_HOLD: begin
           if (address_phase | held_access | (response == RESPONSE_HOLD)) begin
             response      <= decode_response;
-            ready_state   <= (decode_response == RESPONSE_READY);
+            ahb_hreadyout <= (decode_response == RESPONSE_READY);
             ahb_hresp     <= (decode_response == RESPONSE_ERROR_FIRST);
             write_phase   <= (decode_response == RESPONSE_READY) & decode_write;
             ahb_hrdata    <= fabric_value;
           end else begin
             response      <= RESPONSE_READY;
-            ready_state   <= 1'b1;
+            ahb_hreadyout <= 1'b1;
             ahb_hresp     <= 1'b0;
           end
         end
@@ -264,7 +263,7 @@ module ahb_regs (
             snap_request     <= 1'b0;
             ahb_hrdata       <= snapshot_value;
             response         <= RESPONSE_READY;
-            ready_state      <= 1'b1;
+            ahb_hreadyout    <= 1'b1;
           end else if (~snap_request & ~fabric_snap_ack) begin
             snap_request     <= 1'b1;
           end
@@ -272,13 +271,13 @@ module ahb_regs (
 
         RESPONSE_ERROR_FIRST: begin
           response      <= RESPONSE_ERROR_SECOND;
-          ready_state   <= 1'b1;
+          ahb_hreadyout <= 1'b1;
           ahb_hresp     <= 1'b1;
         end
 
         default: begin
           response      <= RESPONSE_READY;
-          ready_state   <= 1'b1;
+          ahb_hreadyout <= 1'b1;
           ahb_hresp     <= 1'b0;
         end
       endcase

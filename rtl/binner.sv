@@ -82,6 +82,7 @@ module binner (
   logic [7:0][23:0]    rel_seq;
   logic [7:0]          st_init_done;
   logic [7:0]          st_idle;
+  logic [7:0][3:0]     slice_scan_in;
   logic [7:0][3:0]     slice_scan_out;
 
   // ===========================================================================
@@ -219,7 +220,8 @@ module binner (
   // Slices
   // ===========================================================================
 
-  // Column k holds slices k and k+4, which both take scan_in[4k+3:4k] until the chains are stitched
+  // Chain 4k+j enters chain j of the lower slice k, then chain j of the upper slice k+4. The
+  // scan flow appends the top's own flops of that chain between the upper slice and scan_out.
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
     localparam int COLUMN = slice % 4;
 
@@ -242,18 +244,25 @@ module binner (
       .st_init_done     (st_init_done[slice]),
       .st_idle          (st_idle[slice]),
       .scan_en          (scan_en),
-      .scan_in          (scan_in[4*COLUMN +: 4]),
+      .scan_in          (slice_scan_in[slice]),
       .scan_out         (slice_scan_out[slice])
     );
   end
 
-  // Scan outputs until stitching
-  assign scan_out = '0;
+  // Scan chains through the slices
+  for (genvar column = 0; column < 4; column++) begin : g_chain
+    assign slice_scan_in[column]   = scan_in[4*column +: 4];
+    assign slice_scan_in[column+4] = slice_scan_out[column];
+    assign scan_out[4*column +: 4] = slice_scan_out[column+4];
+  end
 
-  // Inputs outside the decoded register map and the unstitched chains
+  // Chain 16 holds only fabric flops, which the scan flow stitches
+  assign scan_out[16] = 1'b0;
+
+  // Inputs outside the decoded register map and the fabric chain
   logic unused_inputs;
 
   assign unused_inputs = ^{ahb_haddr[31:12], ahb_haddr[1:0], ahb_htrans[0], ahb_hsize, ahb_hwdata[31:23],
-                           scan_in[16], slice_scan_out};
+                           scan_in[16]};
 
 endmodule

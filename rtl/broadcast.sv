@@ -51,6 +51,7 @@ module broadcast #(
     logic         load;
     logic [255:0] next_data;
     logic [255:0] stage_data;
+    logic         stage_valid;
     logic         gated_clk;
 
     if (column == 0) begin : g_first
@@ -73,15 +74,18 @@ module broadcast #(
       stage_data <= next_data;
     end
 
+    // Kept apart from the release minimum's equal hold stages, which sit elsewhere in the spine
+    (* keep *)
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
-        column_valid[column] <= 1'b0;
+        stage_valid <= 1'b0;
       end else begin
-        column_valid[column] <= load;
+        stage_valid <= load;
       end
     end
 
-    assign column_data[column] = stage_data;
+    assign column_valid[column] = stage_valid;
+    assign column_data[column]  = stage_data;
   end
 
   // ===========================================================================

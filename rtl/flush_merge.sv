@@ -407,14 +407,14 @@ module flush_merge (
   // Status
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      beat_pulse  <= 1'b0;
-      frame_pulse <= 1'b0;
-      empty       <= 1'b1;
+      beat_pulse <= 1'b0;
+      empty      <= 1'b1;
     end else begin
-      beat_pulse  <= take;
-      frame_pulse <= take & east_marker;
-      empty       <= (local_count == '0) & (link_count == '0) & (east_count == 2'd0);
+      beat_pulse <= take;
+      empty      <= (local_count == '0) & (link_count == '0) & (east_count == 2'd0);
     end
   end
+
+  assign frame_pulse = release_spine[COLUMNS-1];
 
 endmodule

@@ -91,6 +91,11 @@ module release_min #(
 
   always_ff @(posedge core_clk) begin
     hold_seq <= {hold_seq[HOLD-2:0], issue_seq};
+  end
+
+  // Kept apart from the broadcast's equal column stages, which sit elsewhere in the spine
+  (* keep *)
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       hold_valid <= '0;
     end else begin

@@ -49,8 +49,9 @@ global_placement -density 0.60
 # ---------------------------------------------------------------------------
 # Chains
 # ---------------------------------------------------------------------------
-# Chain k = 4c + j runs through the core flops of strip j of column c, then
-# through chain j of the lower slice c and of the upper slice c + 4. Chain 16
+# Chain k = 4c + j runs through chain j of the lower slice c and of the upper
+# slice c + 4, which the RTL already joins, and then through the core flops of
+# strip j of column c to scan_out. No slice pin is rewired here. Chain 16
 # holds the fabric flops. ASAP7 scan flops have only QN, so every stage
 # inverts.
 set slices [binner_slices]
@@ -130,25 +131,18 @@ proc stitch {start_net elements} {
   return $link
 }
 
+# The port leaves its old net, which is removed with its tie cell, if any
 proc end_chain {chain link} {
   set block [ord::get_db_block]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$scan_out getNet]
+  set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $link
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tie_net
-  }
-}
-
-# The slices' scan pins were tied to the top's scan_in ports until now
-foreach slice $slices {
-  foreach iterm [$slice getITerms] {
-    if {[string match {scan_in*} [[$iterm getMTerm] getName]] || [string match {scan_out*} [[$iterm getMTerm] getName]]} {
-      $iterm disconnect
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    if {[llength [$old_net getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
     }
+    odb::dbNet_destroy $old_net
   }
 }
 
@@ -191,15 +185,18 @@ foreach column {0 1 2 3} {
         incr tree_links
       }
     }
-    set elements [lmap flop $order {list [$flop findITerm SI] [$flop findITerm QN]}]
-    set names    [lmap flop $order {$flop getName}]
-    foreach slice [list $lower $upper] {
-      set input  [$slice findITerm "scan_in\[$strip\]"]
-      set output [$slice findITerm "scan_out\[$strip\]"]
-      lappend elements [list $input $output]
-      lappend names "[$slice getName]/$strip"
+    # The slice segment ends on the net that the RTL gives scan_out. That net
+    # keeps the port's name, which would join it to the port again in a
+    # written netlist, so the segment moves to a net of its own.
+    set segment_end [$upper findITerm "scan_out\[$strip\]"]
+    if {[$segment_end getNet] eq "NULL" || [[$block findBTerm "scan_out\[$chain\]"] getNet] ne [$segment_end getNet]} {
+      utl::error FLW 857 "scan_out\[$chain\] is not driven by [$upper getName]/scan_out\[$strip\]"
     }
-    set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    $segment_end disconnect
+    set start [odb::dbNet_create $block "scan_segment_$chain"]
+    $segment_end connect $start
+    set elements [lmap flop $order {list [$flop findITerm SI] [$flop findITerm QN]}]
+    set names    [list "[$lower getName]/$strip" "[$upper getName]/$strip" {*}[lmap flop $order {$flop getName}]]
     end_chain $chain [stitch $start $elements]
     puts $chains_file [string map {\\ {}} "$chain scan_in\[$chain\] scan_out\[$chain\] [llength $names] [join $names { }]"]
     utl::info FLW 854 "Chain $chain holds [llength $order] top flops and two slice chains"
