@@ -23,16 +23,39 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Core grid
 # ---------------------------------------------------------------------------
-# Rails follow the spine rows and rise to M7 in via stacks, which leaves M3
-# to M6 free for the spine's buses. M7 straps cross every slice at 10.8 um,
-# M8 runs along the rows, and the M9 straps stand 25 um apart, VDD and VSS
-# alternating, under the bumps that sign-off takes as sources.
+# Rails follow the spine and channel rows and rise to M7 in via stacks,
+# which leaves M3 to M6 free for the spine's buses. Each 16 um bump pad
+# lands on three M9 straps 6 um apart, and the bump columns stand 25 um
+# apart, VDD and VSS alternating.
+#
+# Sign-off draws a slice's whole current at the middle of its M6 supply
+# straps, so a VSS and a VDD M7 strap stand on either side of every slice's
+# centre line, 16 pairs a column. Most of the drop left is M8 carrying that
+# current sideways to the bump straps, so M8 is at its widest (2.0 um) and
+# closest (1.0 um).
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set slices       [binner_slices]
+set first_slice  [[lindex $slices 0] getBBox]
+set second_slice [[lindex $slices 1] getBBox]
+set column_pitch [expr {double([$second_slice xMin] - [$first_slice xMin]) / $dbu}]
+set slice_centre [expr {([$first_slice xMin] + [$first_slice xMax]) / 2.0 / $dbu}]
+set core_left    [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+
+set m7_width     0.544
+set m7_spacing   0.256
+set m7_pitch     [expr {round($column_pitch / 16 * 1000) / 1000.0}]
+set m7_offset    [expr {fmod($slice_centre - ($m7_width + $m7_spacing) / 2 - $core_left, $m7_pitch)}]
+set m7_offset    [expr {round($m7_offset * 1000) / 1000.0}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7  -spacing 4.856
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 21.6 -offset 5.4  -spacing 9.2
-add_pdn_stripe -grid core -layer M9 -width 3.200 -pitch 50.0 -offset 10.0 -spacing 21.8
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -spacing $m7_spacing
+add_pdn_stripe -grid core -layer M8 -width 2.000 -pitch 6.0   -offset 3.0  -spacing 1.0
+add_pdn_stripe -grid core -layer M9 -width 3.600 -pitch 50.0  -offset 4.0  -spacing 21.4
+add_pdn_stripe -grid core -layer M9 -width 3.600 -pitch 50.0  -offset 10.0 -spacing 21.4
+add_pdn_stripe -grid core -layer M9 -width 3.600 -pitch 50.0  -offset 16.0 -spacing 21.4
 
 # V6 cuts from pdngen stand 34 nm apart where the deck wants 45, and the
 # default V8 arrays break the spacing in the GDS, hence the cut pitches.
