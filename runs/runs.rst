@@ -36,6 +36,7 @@ slice-eco-1       c3c1980   repair      -9.2       -0.099    -11.1   --        -
 slice-so-2        7c63b14   sign-off    -49.3      -2.90     -7.9    0         0      14,339 (56.5%)   `signoff_2.rst`_
 top-so-1          175068d   sign-off    +47.2      0.0       -6.8    0         86     4,814 (spine)    `signoff_2.rst`_
 top-grt-5         88df015   global rt.  -1.0       -0.001    +7.5    0         --     trunk at 3x      `top_grt_5.rst`_
+top-pdn-1         ed234fc   ir only     --         --        --      --        --     1.77/1.84% drop  `top_pdn_1.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -56,3 +57,4 @@ top-grt-5         88df015   global rt.  -1.0       -0.001    +7.5    0         -
 .. _slice_eco_1.rst: slice_eco_1.rst
 .. _signoff_2.rst: signoff_2.rst
 .. _top_grt_5.rst: top_grt_5.rst
+.. _top_pdn_1.rst: top_pdn_1.rst
