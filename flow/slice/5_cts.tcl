@@ -25,28 +25,6 @@ proc microns {value} {
 }
 
 # -----------------------------------------------------------------------------
-# Memory clock pins
-# -----------------------------------------------------------------------------
-# The tree builder would give the 14 memories a macro tree of their own, which
-# arrives well before the flops and costs thousands of hold buffers on their
-# inputs. Their clock pins are taken off here and driven from the register tree
-# once it exists.
-set memory_pins [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [lsearch {clk wclk rclk} [[$iterm getMTerm] getName]] < 0} {
-      continue
-    }
-    dict lappend memory_pins [$inst getName] $iterm
-    $iterm disconnect
-  }
-}
-utl::info FLW 771 "[dict size $memory_pins] memories taken off the clock net"
-
-# -----------------------------------------------------------------------------
 # Root buffer at the pin
 # -----------------------------------------------------------------------------
 # The port's driver sees only this buffer and a short wire, so the clock does
@@ -59,178 +37,192 @@ set root_x      [microns [expr {$pin_x - [$root_master getWidth] / 2}]]
 set root_y      [microns [expr {[$core yMax] - [$root_master getHeight]}]]
 insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net core_clk \
   -location [list $root_x $root_y] -buffer_name clkbuf_root -net_name core_clk_root
+set root_buffer [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+set root_net    [[$root_buffer findITerm Y] getNet]
 
-# -----------------------------------------------------------------------------
-# Clock gates beside their registers
-# -----------------------------------------------------------------------------
-# Each gate moves to the centre of its registers, so its branch is one short
-# local tree. Placement left them beside their enable logic, up to 60 um away.
-# The RTL's ICGx1 in RVT is swapped for ICGx3 in LVT, which drives its branch
-# about 10 ps sooner at the slow corner.
-set gate_master [$db findMaster ICGx3_ASAP7_75t_L]
-set gate_count  0
-foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} {
-    continue
+# Sinks are split by halving their bounding box along its longer side until a
+# part holds at most limit sinks and spans at most span um (width plus height)
+proc split_sinks {points limit {span 1e9}} {
+  global dbu
+  if {[llength $points] <= 1} {
+    return [list $points]
   }
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && $width + $height <= $span * $dbu} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+proc sink_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      incr sinks
+      lappend points [list $iterm $x $y]
     }
   }
-  $inst swapMaster $gate_master
-  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-  incr gate_count
+  return $points
 }
-utl::info FLW 772 "$gate_count clock gates moved to the centre of their registers"
-detailed_placement
-estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Clock gates split at their registers
+# -----------------------------------------------------------------------------
+# A gate with more than 60 registers, or with registers spread over more than
+# 50 um, is cloned once for each part. Every clone takes all input nets of its
+# gate (CLK, ENA and SE on scan_en), so the scan and reset behaviour stays
+# that of the RTL's gate. Each gate or clone stands at the centre of its part.
+# The RTL's ICGx1 in RVT becomes ICGx4 in LVT, which drives its leaf buffers
+# about as fast as a group buffer drives those of ungated registers.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend gates $inst
+  }
+}
+set clone_count 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gate swapMaster $gate_master
+  set index 0
+  foreach part [split_sinks [sink_points $gated_net] 60 50] {
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+      set net   [odb::dbNet_create $block "[$gated_net getName]_$index"]
+      $net setSigType CLOCK
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach point $part {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $net
+      }
+      incr clone_count
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $part {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    $clone setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+utl::info FLW 772 "[llength $gates] clock gates placed at their registers, $clone_count clones added"
 
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# Integer-drive LVT buffers only, because the SLVT clock cells are off the cell
-# list. Leaf clusters of up to 40 registers within 60 um keep the largest gated
-# branches (about 480 registers) to three levels below their gate. The builder
-# then pads the shallower branches up to those.
-clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -sink_clustering_size 40 \
-  -sink_clustering_max_diameter 60
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# The tree is built here rather than by the tree builder, whose latency
+# balancing padded every branch to the deepest gated one. Every register clock
+# pin sits below the same six cells: root, centre, trunk, branch, group (a
+# clock gate or an ungated group buffer) and leaf. Each level splits the inputs
+# of the level below by halving, and each new buffer stands at the centre of
+# its part.
+set level_count [dict create]
+proc add_level {points limit master_name prefix {span 1e9}} {
+  global block db level_count
+  set master [$db findMaster $master_name]
+  set inputs {}
+  foreach part [split_sinks $points $limit $span] {
+    set index [expr {[dict exists $level_count $prefix] ? [dict get $level_count $prefix] : 0}]
+    dict set level_count $prefix [expr {$index + 1}]
+    set buffer [odb::dbInst_create $block $master "clkbuf_${prefix}_$index"]
+    set net    [odb::dbNet_create $block "clknet_${prefix}_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach point $part {
+      lassign $point iterm x y
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $part]}]
+    set y [expr {$sum_y / [llength $part]}]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list [$buffer findITerm A] $x $y]
+  }
+  return $inputs
+}
 
-# -----------------------------------------------------------------------------
-# Memory clock pins onto the register tree
-# -----------------------------------------------------------------------------
-# Every memory gets a strong buffer of its own, fed from the ungated tree net
-# whose arrival puts the memory a little ahead of the mean register arrival.
-# The lead takes SRAM input hold without delay buffers and stays well inside
-# the skew budget. The buffer stands beside the feed's driver and drives the
-# long wire itself, so the wire does not slow the registers on the feed.
-set memory_lead   15.0
-set memory_stage  40.0
-set memory_reach  100.0
+# Sinks of the root net
+set gate_points {}
+set memory_pins [dict create]
+set ungated     {}
+foreach point [sink_points $root_net] {
+  set inst [[lindex $point 0] getInst]
+  if {[is_clock_gate $inst]} {
+    lappend gate_points $point
+  } elseif {[[$inst getMaster] isBlock]} {
+    dict lappend memory_pins [$inst getName] $point
+  } else {
+    lappend ungated $point
+  }
+}
 
-set register_sum   0.0
-set register_count 0
+# Ungated registers in groups sized like the gated ones
+set group_points [add_level $ungated 60 BUFx6f_ASAP7_75t_L group 50]
+
+# Leaves of at most 24 registers within 24 um, for clock slew at the registers
 foreach inst [$block getInsts] {
-  if {[is_flop $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
-    set register_sum [expr {$register_sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-    incr register_count
-  }
-}
-set memory_target [expr {$register_sum / $register_count - $memory_lead}]
-
-# Nets of the ungated tree, found by walking buffers down from the root
-set feed_nets   {}
-set root_buffer [[lindex [[$clock_port getNet] getITerms] 0] getInst]
-set pending     [list [[$root_buffer findITerm Y] getNet]]
-while {[llength $pending] > 0} {
-  set net     [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend feed_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    # The builder's dummy loads are buffers with an open output
+  if {[is_clock_gate $inst]} {
+    set output [[$inst findITerm GCLK] getNet]
+  } elseif {[string match clkbuf_group_* [$inst getName]]} {
     set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      lappend pending $output
-    }
+  } else {
+    continue
+  }
+  foreach point [add_level [sink_points $output] 24 BUFx8_ASAP7_75t_L leaf 24] {
+    [lindex $point 0] connect $output
   }
 }
 
-# The feed whose arrival plus the buffer stage comes nearest the target, with
-# a small charge for distance because the feed wire loads the registers' net
-proc nearest_feed {pin_x pin_y stage} {
-  global feed_nets memory_reach memory_target
-  set best [list "" 0.0 0.0 0.0 0 0]
-  foreach net $feed_nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
-    if {$distance > $memory_reach} {
-      continue
-    }
-    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set arrival    [get_property $driver_pin arrival_max_rise]
-    set cost       [expr {abs($arrival + $stage - $memory_target) + 0.2 * $distance}]
-    if {[lindex $best 0] eq "" || $cost < [lindex $best 1]} {
-      set best [list $net $cost $arrival $distance $driver_x $driver_y]
-    }
-  }
-  return $best
+# Memories
+# Each memory gets one strong buffer beside its clock pins, driven straight
+# from a branch. The memories are then one cell shallower than the registers
+# and are clocked ahead of them, which covers most of the 50 ps hold of their
+# inputs without delay buffers.
+set memory_points {}
+dict for {memory pins} $memory_pins {
+  lappend memory_points {*}[add_level $pins 4 BUFx12f_ASAP7_75t_L memory]
 }
 
-proc memory_arrival {iterms} {
-  set arrival 0.0
-  foreach iterm $iterms {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
-  }
-  return $arrival
+# Branches, trunks and centre
+set branch_points [add_level [concat $gate_points $group_points $memory_points] 8 BUFx12f_ASAP7_75t_L branch]
+set trunk_points  [add_level $branch_points 8 BUFx16f_ASAP7_75t_L trunk]
+foreach point [add_level $trunk_points [llength $trunk_points] BUFx24_ASAP7_75t_L centre] {
+  [lindex $point 0] connect $root_net
 }
+utl::info FLW 773 [format "Clock tree of %d trunk, %d branch, %d group, %d leaf and %d memory buffers" \
+  [dict get $level_count trunk] [dict get $level_count branch] [dict get $level_count group] \
+  [dict get $level_count leaf] [dict get $level_count memory]]
 
-set memory_buffers [dict create]
-dict for {memory iterms} $memory_pins {
-  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-  lassign [nearest_feed $pin_x $pin_y $memory_stage] feed cost arrival distance feed_x feed_y
-  if {$feed eq ""} {
-    utl::error FLW 773 "No ungated clock net within $memory_reach um of $memory"
-  }
-  set index  [dict size $memory_buffers]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] "clkbuf_memory_$index"]
-  set net    [odb::dbNet_create $block "clknet_memory_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $buffer setLocation $feed_x $feed_y
-  $buffer setPlacementStatus PLACED
-  dict set memory_buffers $memory $buffer
-}
-
-# Two more passes with each memory's measured stage, which grows with its wire
-foreach pass {2 3} {
-  estimate_parasitics -placement
-  dict for {memory buffer} $memory_buffers {
-    set iterms   [dict get $memory_pins $memory]
-    set input    [$buffer findITerm A]
-    set feed_pin [get_pins [$buffer getName]/A]
-    set stage    [expr {[memory_arrival $iterms] - [get_property $feed_pin arrival_max_rise]}]
-    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-    lassign [nearest_feed $pin_x $pin_y $stage] feed cost arrival distance feed_x feed_y
-    if {$feed ne [$input getNet]} {
-      $input disconnect
-      $input connect $feed
-      $buffer setLocation $feed_x $feed_y
-    }
-    utl::info FLW 776 [format "%s fed at %.1f ps from %.0f um, stage %.1f ps" \
-      $memory $arrival $distance $stage]
-  }
-}
-utl::info FLW 774 [format "%d memories on their own buffers, aimed at %.1f ps" \
-  [dict size $memory_buffers] $memory_target]
-
-estimate_parasitics -placement
-repair_clock_nets
 detailed_placement
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_slice_arrivals $reports/5_cts_arrivals.txt
@@ -245,7 +237,9 @@ set ::clock_tree_built 1
 read_slice_constraints
 estimate_parasitics -placement
 
-repair_design
+# Slew is repaired to 10% inside the limit, because routed wires come out
+# slower than the placement estimate used here.
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 
 # Hold uses integer-drive buffers because the HB delay cells are off the list.
