@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 read_slice_corners
 read_db $build/placed.odb
@@ -220,6 +221,14 @@ foreach point [add_level $trunk_points [llength $trunk_points] BUFx24_ASAP7_75t_
 utl::info FLW 773 [format "Clock tree of %d trunk, %d branch, %d group, %d leaf and %d memory buffers" \
   [dict get $level_count trunk] [dict get $level_count branch] [dict get $level_count group] \
   [dict get $level_count leaf] [dict get $level_count memory]]
+
+# -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+# Links between flops on different leaves see the skew between those leaves
+# at the FF corner, so each chain is stitched again leaf by leaf to avoid most
+# hold buffers on SI pins.
+reorder_scan_chains $block $build/scan_chains.txt
 
 detailed_placement
 set_propagated_clock [all_clocks]
