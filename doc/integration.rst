@@ -258,16 +258,20 @@ length with the expected inversion.
 6. Power
 ========
 
-The block has one supply (VDD and VSS). Its pins are the M9 straps, 3.2 um wide and
-50 um apart on each net, with VDD and VSS alternating 25 um apart. M8 runs along the
-rows below them, and M7 straps cross every slice at 10.8 um and pick up the slice's
-M6 supply straps.
+The block has one supply (VDD and VSS). Its pins are the M9 straps, 3.6 um wide, in
+groups of three 6 um apart under each column of bumps. The groups stand 50 um apart on
+each net, with VDD and VSS alternating 25 um apart, and the first VSS and VDD groups
+are centred 11.08 um and 36.08 um from the block's west edge. VDD pads are centred at
+y = 25 + 50k um and VSS pads at y = 50 + 50k um from its south edge. M8 runs along
+the rows below them at 6 um on each net, and M7 straps stand on either side of each
+slice's centre line and repeat every 11.67 um, where they pick up the slice's M6
+supply straps. The specification gives the grid in full (section 10.3).
 
-The IR analysis feeds the grid from bumps modelled as 16 um pads on the M9 straps,
-50 um apart on each net, with VDD and VSS offset by half a pitch in both directions.
-Each pad is taken as five points 4 um apart along its strap, which gives 490 VDD
-and 450 VSS points. The chip's bump plan must feed the straps at least this densely
-for the figures below to hold.
+The IR analysis feeds the grid from bumps modelled as 16 um pads over the M9 strap
+groups, 50 um apart on each net, with VDD and VSS offset by half a pitch in both
+directions. Each pad is taken as five points 4 um apart along each of its three
+straps, which gives 1,470 VDD and 1,350 VSS points. The chip's bump plan must land
+every pad on all three straps of its group for the figures below to hold.
 
 The static drop is shared out between the levels, 0.6% to the slice from its M6 pins
 and 1.9% to the top from the bumps, 2.5% in all. The measured figures are given
@@ -278,13 +282,18 @@ Level     Net     Drop                          Limit       Run
 ========  ======  ============================  ==========  =============
 Slice     VDD     0.29% (1.8 mV)                0.6%        slice-so-2
 Slice     VSS     0.35% (2.2 mV)                0.6%        slice-so-2
-Top       VDD     5.66% (35.7 mV)               1.9%        top-so-1
-Top       VSS     6.34% (39.9 mV)               1.9%        top-so-1
+Top       VDD     1.77% (11.1 mV)               1.9%        top-pdn-1
+Top       VSS     1.84% (11.6 mV)               1.9%        top-pdn-1
 ========  ======  ============================  ==========  =============
 
-The top's drop is over its share and is open. Sign-off computed the power on the
-testbench's workload at SS as 75.3 mW a slice, 66.6 mW of it in the memories, and
-612.3 mW for the block, 602.4 mW of it in the eight slices.
+Sign-off computed the power on the testbench's workload at SS as 75.3 mW a slice,
+66.6 mW of it in the memories, and 612.3 mW for the block, 602.4 mW of it in the eight
+slices. The top's figures come from the sign-off's IR check on the routed top of run
+top-route-4 with its supply grid replaced by the present one, and its signal wiring as
+it was. The worst nodes are slice 2 on VDD and slice 0 on VSS, whose centre lines
+stand farthest from a bump column of their net. The check must be repeated on the next
+routed top. The grid of run top-route-4 dropped 5.66% on VDD and 6.34% on VSS (run
+top-so-1).
 
 7. Slice placement
 ==================
@@ -306,6 +315,26 @@ must keep.
   along its port edge, with the clock pin at the centre. Top signals cross the
   slices on M7 only. M1 to M6 are blocked in the upper channels except for a row's
   height next to the spine.
+- The south pins stand on M5 at the mouths of the three lower channels, at a pitch
+  of 0.144 um, and no other part of the south edge carries a pin. Each south port's
+  own buffer sits in the channel rows within 4 um of its pin.
+
+The south pin groups are listed below, with x measured from the block's lower left
+corner.
+
+======  ===============  ===========================================================
+Group   x (um)           Ports
+======  ===============  ===========================================================
+West    178.5 to 186.3   ``scan_in[7:0]``, ``scan_out[7:0]``, ``release_seq``,
+                         ``ahb_hrdata[14:0]``
+Centre  365.1 to 373.2   ``ahb_hrdata[31:15]``, ``ahb_hreadyout``, ``ahb_hresp``,
+                         ``fabric_clk``, ``fabric_rst_n``, ``scan_en``,
+                         ``scan_in[16]``, ``scan_out[16]``, ``ahb_hsel``,
+                         ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+                         ``ahb_hready``, ``ahb_haddr[24:0]``
+East    552.0 to 559.8   ``ahb_haddr[31:25]``, ``ahb_hwdata``, ``scan_in[15:8]``,
+                         ``scan_out[15:8]``
+======  ===============  ===========================================================
 
 8. Estimates
 ============

@@ -335,6 +335,13 @@ keeps the first sequence number of the oldest folded epoch. A retire of a refere
 below the ring's base decrements the fold counter, and the floor is dropped when the
 fold counter reaches 0.
 
+The tracker files the references of each sent beat under their ring slots and marks
+a reference folded when the ring folds its slot while the beat is in flight. It
+selects the beat of the next retire one cycle ahead, so that the fold and floor
+logic starts from registers. A ``fl_retire`` pulse must therefore reach the slice
+port at least two cycles after its beat's transfer on ``fl_valid`` and ``fl_ready``.
+The merge returns it three cycles after the transfer at the earliest.
+
 Each slice reports ``rel_seq`` as the oldest of its floor, its oldest live epoch and
 its oldest unfinished primitive, and ``rel_empty`` when it has none. A primitive stays
 unfinished from its arrival until the tracker has counted its last append. A word
@@ -389,8 +396,14 @@ and RELEASE_SPAN. A configuration write is carried to the core by a request and
 acknowledge handshake through two-flop synchronizers, with the whole configuration
 held stable on the crossing bus until the acknowledge returns. The core registers
 the values and drives them to the slices as ``cfg_*``, which change only when a
-handshake delivers them. A change of ``cfg_cap`` or ``cfg_watermark`` takes effect
-two cycles after it reaches the slice port. A status read takes a fresh snapshot of the status and counters through
+handshake delivers them. Each slice takes ``cfg_*`` into port registers without a
+reset, so that every input pin drives a flop directly, and decodes CAP and WATERMARK
+in a second register, which has one. A change of ``cfg_cap`` or ``cfg_watermark``
+takes effect two cycles after it reaches the slice port. The core copies are cleared
+by the same core reset one cycle ahead of the slice, so the port registers still hold
+the reset values in the first cycle after the slice leaves reset. ``bc_valid`` and
+``fl_retire`` are registered in the same way, behind the top's column and retire
+registers. A status read takes a fresh snapshot of the status and counters through
 a second handshake and waits for it.
 
 Each side of the configuration handshake waits until the other side's synchronized
@@ -461,14 +474,19 @@ every crossing between them is a two-flop synchronizer or handshake data held st
 until the synchronized request arrives.
 
 Every flop is a scan flop except the synchronizer stages. Each slice has four chains.
-At the top, chain k (0 to 15) runs through top flops of column k/4, then through
-chain ``k mod 4`` of the lower slice k/4 and the same chain of the upper slice
-k/4 + 4. Chain 16 holds the fabric-domain flops. Clock gates are wrappers around the
-ICG cell with its test enable on ``scan_en``. They gate the broadcast stages, the input
-FIFOs, the write queues and idle lanes.
+At the top, chain k (0 to 15) runs through chain ``k mod 4`` of the lower slice k/4,
+then the same chain of the upper slice k/4 + 4, and then through the top flops of
+column k/4 to ``scan_out[k]``. Chain 16 holds the fabric-domain flops. Clock gates
+are wrappers around the ICG cell with its test enable on ``scan_en``. They gate the
+broadcast stages, the input FIFOs, the write queues and idle lanes.
 
-Until the chains are stitched, slices k and k+4 both take ``scan_in[4k+3:4k]``,
-``scan_in[16]`` is unused and ``scan_out`` is tied to 0.
+The RTL joins the slice segments of each chain, so the synthesized netlist already
+carries every slice scan pin on its final net, and ``scan_out[k]`` is the upper
+slice's chain output until the top flops are stitched. Scan insertion at the top then
+swaps the top's flops to scan flops and links them behind the upper slice, and never
+rewires a slice pin. Equivalence against the synthesized netlist therefore compares
+every slice input, and only ``scan_out`` is left to the shift simulation.
+``scan_out[16]`` is tied to 0 until chain 16 is stitched.
 
 10. Floorplan
 =============
@@ -480,18 +498,38 @@ The top outline is about 754 x 350 um (section 11.4). The lower row holds slices
 west to east, and the upper row holds slices 4 to 7 mirrored about the x axis, so
 every slice's port edge faces the spine. The spine is a horizontal band of about
 40 um between the rows. It holds all top logic, the west and east port registers,
-and the clock trunk. Channels between neighbouring slices are 12 um at most. The
-south pins sit on M7 over the middle of the lower row. The layers are used as
-follows.
+and the clock trunk (section 11.6). Channels between neighbouring slices are 10.8 um
+wide, against a limit of 12 um. The three channels of the lower row hold
+standard-cell rows, and the south pins sit on M5 at their mouths. The upper channels
+hold no rows and are blocked on M1 to M6. The layers are used as follows.
 
 ==========  ======================================================================
 Layers      Use
 ==========  ======================================================================
 M1 to M6    Slice signals and the slice power grid, supply pins on M6
-M1 to M7    Top signals. M6 in the spine carries the long buses and the clock
-            trunk, which has a non-default rule of double width and spacing
+M1 to M7    Top signals and the south pins (M5). M6 in the spine carries the long
+            buses and the clock trunk, whose non-default rule on M6 and M7 is
+            three times the minimum width and twice the spacing
 M8, M9      Top power mesh, fed from bumps on M9
 ==========  ======================================================================
+
+The trunk width is an odd multiple of the minimum because the kit's width rules on
+M6 and M7 forbid an even one.
+
+The south edge carries 167 pins, which lead to the fabric-domain logic and the
+chains' top flops in the spine, about 150 um away across the lower slices. A port net
+of that length, driven at the pin by a ``BUFx2`` and carried on M7 to a buffer in
+the spine, reaches 0.70 ns of slew at SS against the Liberty limit of 320 ps. Every
+south pin therefore sits at a channel mouth, and its own buffer stands in the
+channel rows within 4 um of it. Repeaters in the channel carry the net on to the
+spine. The scan pins of columns 0 and 1 use the western channel and those of columns
+2 and 3 the eastern one, and the remaining pins are shared out so that each channel
+holds 55 to 57. At a pitch of 0.144 um (three M5 tracks), 57 pins take 8.1 um of the
+channel's 10.8 um and stay 0.5 um clear of each slice edge.
+
+A net from the fabric registers to an outer channel can still run along the foot of
+a slice, where no row holds a repeater. Four ``ahb_hrdata`` outputs in the western
+channel remain 20 to 27 ps over the slew limit at global route for that reason.
 
 About 630 long horizontal wires cross the middle of the spine (the broadcast word,
 the merge chain, credits, retires and release reports). A 40 um band gives 833 M4
@@ -509,6 +547,36 @@ the two link SRAMs beside the allocator. The input FIFO, coverage test, live tra
 and flush output lie in the north band next to the ports. Macros sit flush with the
 core edge or leave rows of at least 14 um for taps. The floorplan script finds macros
 by master name and places them from computed coordinates.
+
+10.3 Top power grid
+-------------------
+
+The top's grid carries the supply from the bumps on M9 to the slices' M6 supply pins
+and to the rails of the standard-cell rows. The bumps stand 50 um apart on each rail,
+with VDD and VSS offset by half a pitch in both directions, and each 16 um pad lands on
+three M9 straps 6 um apart. M8 carries the current sideways to those straps, and M7
+joins M8 to the slices' M6 pins and to the via stacks that rise from the M1 and M2
+rails in the spine and the lower channels. The straps are listed in the following
+table.
+
+=====  ==========  ==========  ===============  =====================================================
+Layer  Direction   Width (um)  Pitch (um)       Placement
+=====  ==========  ==========  ===============  =====================================================
+M7     vertical    0.544       11.67 each rail  A VSS and a VDD strap 0.256 um apart on either side of
+                                                every slice's and every channel's centre line
+M8     horizontal  2.0         6.0 each rail    VDD and VSS alternating, 1.0 um apart
+M9     vertical    3.6         50 each rail     Three straps 6 um apart under each column of pads
+=====  ==========  ==========  ===============  =====================================================
+
+The M7 pitch is the slice column pitch (186.72 um) divided by 16, so every slice and
+channel sees the same straps. The static analysis draws each slice's whole power at
+the middle of its M6 supply straps, and the strap pair on the centre line takes that
+current up to M8 after 0.4 um of M6. What remains is mostly M8 carrying each slice's
+current to bump straps that stand up to 22 um from its centre line, so M8 is at its
+widest (2.0 um) and closest spacing. The M7 straps take about 12% of the M7 tracks,
+which top signals share. M8 and M9 carry no signals. Vias between grid layers use a
+cut pitch of 0.078 um up to M7 and 0.114 um from M8 to M9, which the DRC deck's V6 and
+V8 spacing rules need.
 
 11. Sizes and margins
 =====================
@@ -565,7 +633,7 @@ Top cells                   12,000                  23,771 (synthesis)
 Binner cells                220,000                 About 340,000
 Slice outline               160 x 135 um            175.9 x 149.0 um
 Top outline                 690 x 322 um            About 754 x 350 um
-Top clock insertion share   320 ps                  320 ps
+Top clock insertion share   320 ps                  330 ps
 ==========================  ======================  =============================
 
 11.2 Macro area
@@ -651,33 +719,114 @@ slice cell budget.
 11.6 Clock insertion and skew
 -----------------------------
 
-The insertion delay from the core port to any register is limited to 595 ps, and to
-350 ps within a slice. The farthest slice clock pin (column 3, at the centre of its
-port edge) lies about 7 + 3 x 187.9 + 88.0 = 659 um east of the west port and 20 um
-off the spine centre, so the trunk is about 679 um long. On M6 with the
-double-width rule a buffered wire takes about 0.39 ps/um at SS, or 265 ps, and the
-port driver and root buffer add about 40 ps, which gives 305 ps. The top's share is
-320 ps, which leaves 15 ps for balancing the eight slice pins. Inside a slice
-about 8,000 sinks are reached in five buffer levels, and 260 ps is allowed (limit
-350). The sum is 320 + 260 = 580 ps, 15 ps inside the 595 ps limit. Top flops are
-balanced to the same 580 ps. The trial trunk on the first top floorplan must confirm
-the wire delay before the slice clock tree is fixed.
+The insertion delay from the core port to any register or memory clock pin is
+limited to 595 ps, and to 350 ps within a slice. The top's trunk must reach every
+slice clock pin within 330 ps of the port at SS, with the eight pins within 20 ps of
+each other (derived below), which leaves 595 - 330 = 265 ps for the slice. Of these,
+10 ps is kept for the difference between the clock-tree stage's wire estimate and
+the routed slice, so every sink of a slice,
+memory clock pins included, must be reached within 255 ps of the slice clock pin at
+SS. The sum is 330 + 255 = 585 ps, 10 ps inside the 595 ps limit. Top flops are
+balanced to the same 585 ps.
 
-Skew is limited to 100 ps overall and 80 ps within a slice. The eight slice clock
-pins are balanced to within 20 ps of each other, so 80 + 20 = 100 ps.
+The trunk is a binary tree of ``BUFx24`` on the spine centre, balanced by
+construction. From a root beside the west port it runs through one repeater to the
+centre of the spine, splits there to one buffer between each pair of columns, and
+splits again to one buffer above each column. Every slice clock pin therefore sees
+five buffers and the same 667 um of wire. That is 646 um along the spine, the
+distance from the port to the farthest column, and 20 um from the spine centre to
+the pin. Runs of up to 190 um are left without a repeater, because at SS a repeater
+costs more than it saves on a shorter run. Each column buffer drives the two slice
+pins of its column and nothing else, so the eight leaves carry equal loads. The
+column's registers hang on a second buffer beside it, and a register tree that needs
+an earlier clock is fed from the root or centre net, which every pin shares. The
+trunk runs on M6 and M7 at three times the minimum width and twice the spacing, and
+the router keeps it on M5 to M7.
+
+The stages of the trunk and their delays at SS on global routes are listed below.
+A run's wire delay is taken from the buffer's output to the next buffer's input, and
+the arrival is at the stage's input.
+
+============  ===============  ==========  ===========  ==========  ===============
+Stage         x (um)           Run (um)    Buffer (ps)  Wire (ps)   Arrival (ps)
+============  ===============  ==========  ===========  ==========  ===============
+Root          3                183         36           16          12
+Repeater      186              183         42           20          63
+Centre        369              2 x 187     52           23 to 28    126
+Pair          182, 556         2 x 94      52 to 54     11 to 13    200 to 206
+Column        89 to 649        2 x 20      39           3 to 5      264 to 273
+Slice pin                                                           305 to 316
+============  ===============  ==========  ===========  ==========  ===============
+
+The stages sum to 305 to 316 ps. The 330 ps allowance keeps 14 ps above the latest
+pin for detailed routing and extraction. The 20 ps allowance for the spread keeps
+9 ps above the 11 ps measured, most of which comes from the centre's two branches,
+whose routes differ. A second build of the same trunk spread by 4 ps.
+
+Inside a slice every register sits below the same six cells, listed below. At about
+30 to 45 ps a stage at SS, with the wires of a 176 x 149 um slice, the six stages
+take about 230 to 255 ps.
+
+======  ====================================  ==================================
+Stage   Cell                                  Placed at
+======  ====================================  ==================================
+1       Root buffer                           The clock pin
+2       Centre buffer                         The centre of the trunk buffers
+3       Trunk buffer                          The centre of its branch buffers
+4       Branch buffer                         The centre of up to 8 groups
+5       Group: clock gate or ungated group    The centre of up to 60 registers
+        buffer                                within 50 um
+6       Leaf buffer                           The centre of up to 24 registers
+                                              within 24 um
+======  ====================================  ==================================
+
+A clock gate with more registers, or with registers spread wider, is cloned once
+for each part, and every clone takes all the inputs of its gate.
+
+A memory hangs on a branch through a single ``BUFx12f`` beside its clock pins, in
+place of stages 5 and 6. Its clock therefore arrives about 20 ps ahead of the
+register mean, which covers most of the hold of its inputs (section 11.12). The
+figures of the clock-tree stage at SS, with placement wire estimates and timed from
+the slice clock pin, are listed below.
+
+=====================================  ===============  ===============
+Figure                                 Measured         Limit
+=====================================  ===============  ===============
+Registers, earliest to latest (ps)     204.7 to 265.7   255
+Register mean (ps)                     242.7
+Memory clock pins (ps)                 212.8 to 234.9   255
+Skew over registers and memories (ps)  61.0             60
+Clock slew at TT (ps)                  51.4             60
+Worst setup slack (ps)                 +3.0             0
+Worst hold slack at FF (ps)            +8.4             0
+Hold buffers                           4,375
+=====================================  ===============  ===============
+
+The latest registers are gated ones, because the clock gate's stage takes about
+40 ps against 20 to 30 ps for an ungated group buffer. They miss the 255 ps target
+by 11 ps. Of the hold endpoints before repair at FF, 3,486 are scan inputs, 351 are
+data inputs of registers and 87 are memory inputs, so the hold buffers serve the
+scan chains and not the memories. Only 493 of the scan inputs have negative slack,
+and the others fall inside the 10 ps repair margin.
+
+Skew is limited to 100 ps overall. Within a slice it is limited to 60 ps at SS over
+the register and memory clock pins together, which leaves 40 ps for the spread of the
+eight slice clock pins and for the top flops. Clock slew is limited to 60 ps at the
+typical corner, which the leaf size above is chosen for.
 
 11.7 Static IR drop
 -------------------
 
 The drops of the two levels add, so the 2.5% limit is shared out. The slice takes
 0.6%, measured from its M6 supply pins over at most 160 um of its own grid. The top
-takes 1.9%, from the bumps on M9 through the M8 and M9 mesh to the slice pins, and it
-carries the current of all eight slices. The top's analysis draws each slice's power,
-as measured by the slice's own sign-off run on the workload, at that slice's M6 supply
-pins, about 46 mW a slice by the estimate of section 11.8. Without the slice's run the
-top's check cannot pass. The sum is 0.6 + 1.9 = 2.5%. Bumps are
-modelled as pad areas on the M9 straps, because point sources would overstate the
-top's drop.
+takes 1.9%, from the bumps on M9 through the mesh of section 10.3 to the slice pins,
+and it carries the current of all eight slices. The top's analysis draws each slice's
+power, as measured by the slice's own sign-off run on the workload, at the middle of
+that slice's M6 supply straps. That run measured 75.3 mW at SS (120 mA at 0.63 V),
+against about 46 mW by the estimate of section 11.8. Without the slice's run the top's
+check cannot pass. The sum is 0.6 + 1.9 = 2.5%. Bumps are modelled as pad areas, five
+points 4 um apart along each of the three M9 straps under a 16 um pad, because point
+sources would overstate the top's drop.
 
 11.8 Power
 ----------
@@ -909,7 +1058,8 @@ watermark          WATERMARK 511, at which every allocation is a watermark hit
                    chunks, and with the east port stalled
 frame_order        Back-to-back frames with an uneven drain and CAP = 1
 release_fold       One live reference after everything older retired, at many
-                   places in its epoch, then one reference held while the epoch
+                   places in its epoch, one beat held at the east port while the
+                   ring folds its epoch, then one reference held while the epoch
                    ring folds
 release_span       A small RELEASE_SPAN that forces the walk
 core_reset         A full primitive buffer of 4,096 entries and a core reset alone,

@@ -99,15 +99,36 @@ if {[$lower_box yMax] > round($spine_bottom * $dbu) || [$upper_box yMin] < round
 # ---------------------------------------------------------------------------
 # Rows
 # ---------------------------------------------------------------------------
-# Standard cells live in the spine only. Rows under the slices and in the
+# Standard cells live in the spine and in the three channels of the lower
+# row. The channel rows hold the south ports' buffers and the repeaters that
+# carry those nets up to the spine. Rows under the slices and in the upper
 # channels are removed, so neither the placer nor the tap inserter uses them.
+set lower_channels {}
+foreach column {0 1 2} {
+  set west [[lindex $slices $column] getBBox]
+  set east [[lindex $slices [expr {$column + 1}]] getBBox]
+  lappend lower_channels [list [$west xMax] [$east xMin]]
+}
+
+set site_step  [expr {round($site_width * $dbu)}]
+set spine_low  [expr {round($spine_bottom * $dbu)}]
+set spine_high [expr {round($spine_top * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($spine_bottom * $dbu) || [$box yMax] > round($spine_top * $dbu)} {
-    odb::dbRow_destroy $row
+  if {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high} {
+    continue
   }
+  if {[$box yMax] <= $spine_low} {
+    foreach channel $lower_channels index {0 1 2} {
+      lassign $channel west east
+      set first [expr {[$core xMin] + int(ceil(double($west - [$core xMin]) / $site_step)) * $site_step}]
+      odb::dbRow_create $block "[$row getName]_channel$index" [$row getSite] $first [$box yMin] \
+        [$row getOrient] HORIZONTAL [expr {($east - $first) / $site_step}] $site_step
+    }
+  }
+  odb::dbRow_destroy $row
 }
-utl::info FLW 843 "[llength [$block getRows]] rows kept in the spine"
+utl::info FLW 843 "[llength [$block getRows]] rows kept in the spine and the lower channels"
 
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
@@ -142,7 +163,7 @@ proc place_edge_pins {names edge layer centre span} {
     switch $edge {
       west  { set location [list 0 $along];           set size {0.4 0.024} }
       east  { set location [list $die_width $along];  set size {0.4 0.024} }
-      south { set location [list $along 0];           set size {0.032 0.4} }
+      south { set location [list $along 0];           set size {0.024 0.4} }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
@@ -164,24 +185,46 @@ place_edge_pins [lrange $west_pins $west_half end] west M4 \
 set east_pins [concat flush_valid flush_ready [port_bits {flush_data*}]]
 place_edge_pins $east_pins east M4 $spine_centre [expr {$spine_height - 2 * $edge_gap}]
 
-# South pins run up on M7 over the lower row, clear of the slices, whose
-# own layers end at M6. Core chain k = 4c + j runs through column c only, so
-# its scan_in and scan_out sit below that column; on the middle of the edge
-# the seventeen chains' nets all ran down the centre channel. The fabric
-# pins, the fabric chain and the release report keep the middle of the edge.
-set south_pins [concat [port_bits {release_seq*}] fabric_clk fabric_rst_n [port_bits {ahb_*}] \
-  scan_en {scan_in[16]} {scan_out[16]}]
-place_edge_pins $south_pins south M7 [expr {$die_width / 2}] 120.0
+# South pins sit on M5 at the mouths of the three lower channels, so that
+# each port's first buffer stands in the channel rows next to its pin. Core
+# chain k = 4c + j runs through column c only, so the scan pins of columns 0
+# and 1 take the western channel and those of columns 2 and 3 the eastern
+# one. The release report, the fabric port and chain 16 fill up the three
+# channels evenly in the order listed. A net between the fabric registers and
+# an outer channel can still run along the foot of a slice, where no row
+# holds a repeater (four ahb_hrdata bits, 20 to 27 ps over the slew limit).
+set shared_pins [concat [port_bits {release_seq*}] [port_bits {ahb_hrdata*}] ahb_hreadyout ahb_hresp \
+  fabric_clk fabric_rst_n scan_en {scan_in[16]} {scan_out[16]} \
+  ahb_hsel [port_bits {ahb_htrans*}] ahb_hwrite [port_bits {ahb_hsize*}] ahb_hready \
+  [port_bits {ahb_haddr*}] [port_bits {ahb_hwdata*}]]
+set scan_west {}
+set scan_east {}
 foreach column {0 1 2 3} {
-  set box [[lindex $slices $column] getBBox]
-  set column_centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set column_pins {}
   foreach kind {scan_in scan_out} {
     foreach strip {0 1 2 3} {
-      lappend column_pins "$kind\[[expr {4 * $column + $strip}]\]"
+      set name "$kind\[[expr {4 * $column + $strip}]\]"
+      if {$column < 2} {
+        lappend scan_west $name
+      } else {
+        lappend scan_east $name
+      }
     }
   }
-  place_edge_pins $column_pins south M7 $column_centre 40.0
+}
+set south_count [expr {[llength $shared_pins] + [llength $scan_west] + [llength $scan_east]}]
+set west_take   [expr {$south_count / 3 - [llength $scan_west]}]
+set east_take   [expr {$south_count / 3 - [llength $scan_east]}]
+set channel_pins [list \
+  [concat $scan_west [lrange $shared_pins 0 [expr {$west_take - 1}]]] \
+  [lrange $shared_pins $west_take end-$east_take] \
+  [concat [lrange $shared_pins end-[expr {$east_take - 1}] end] $scan_east]]
+
+set pin_clearance 0.5
+foreach channel $lower_channels names $channel_pins {
+  lassign $channel west east
+  set centre [expr {($west + $east) / 2.0 / $dbu}]
+  set span   [expr {double($east - $west) / $dbu - 2 * $pin_clearance}]
+  place_edge_pins $names south M5 $centre $span
 }
 
 foreach bterm [$block getBTerms] {
@@ -193,44 +236,32 @@ foreach bterm [$block getBTerms] {
 # ---------------------------------------------------------------------------
 # Channels
 # ---------------------------------------------------------------------------
-# The channels between slices hold no rows, and nets from the south pins took
-# them on M2 and M3 down to the spine (about 40 ohm/um, up to 0.73 ns of
-# slew at the slow corner). Blocking M1 to M6 there sends those nets up M7
-# over the slices instead. Nothing else uses the channels: the slices' pins
-# face the spine and the power mesh is on M7 to M9. The blocks stop a row
-# short of the spine, whose edge rails and end caps they would cut. The
-# lower ones also leave the bottom 3 um free: a south pin that lies below an
-# M7 power strap must step aside there before it can run up, and two pins in
-# the centre channel could not (global route overflow on M6).
+# The upper channels hold no rows and carry no top net, so M1 to M6 are
+# blocked there. The blocks stop a row short of the spine, whose edge rails
+# and end caps they would cut. The lower channels stay open for the south
+# ports' buffers and repeaters.
 set channel_layers {}
 foreach name {M1 M2 M3 M4 M5 M6} {
   lappend channel_layers [[$db getTech] findLayer $name]
 }
 set channel_blocks 0
-foreach row {0 1} {
-  if {$row == 0} {
-    set bottom [expr {round(($core_bottom + 2.0) * $dbu)}]
-    set top    [expr {round(($spine_bottom - $row_height) * $dbu)}]
-  } else {
-    set bottom [expr {round(($spine_top + $row_height) * $dbu)}]
-    set top    [expr {round($die_height * $dbu)}]
-  }
-  foreach column {0 1 2} {
-    set west [[lindex $slices [expr {4 * $row + $column}]] getBBox]
-    set east [[lindex $slices [expr {4 * $row + $column + 1}]] getBBox]
-    foreach layer $channel_layers {
-      odb::dbObstruction_create $block $layer [$west xMax] $bottom [$east xMin] $top
-      incr channel_blocks
-    }
+set bottom [expr {round(($spine_top + $row_height) * $dbu)}]
+set top    [expr {round($die_height * $dbu)}]
+foreach column {0 1 2} {
+  set west [[lindex $slices [expr {4 + $column}]] getBBox]
+  set east [[lindex $slices [expr {5 + $column}]] getBBox]
+  foreach layer $channel_layers {
+    odb::dbObstruction_create $block $layer [$west xMax] $bottom [$east xMin] $top
+    incr channel_blocks
   }
 }
-utl::info FLW 846 "$channel_blocks routing obstructions in the six channels (M1 to M6)"
+utl::info FLW 846 "$channel_blocks routing obstructions in the upper channels (M1 to M6)"
 
 # ---------------------------------------------------------------------------
 # Routing layers
 # ---------------------------------------------------------------------------
-# M7 carries the south pins and top signals over the slices. M8 and M9 are
-# kept for the power mesh.
+# M7 carries top signals over the slices. M8 and M9 are kept for the power
+# mesh.
 set_routing_layers -signal M2-M7 -clock M2-M7
 $block setMinRoutingLayer [[[$db getTech] findLayer M2] getRoutingLevel]
 $block setMaxRoutingLayer [[[$db getTech] findLayer M7] getRoutingLevel]

@@ -20,10 +20,36 @@ file mkdir $reports
 remove_buffers
 buffer_ports
 
+# South port buffers are held in the channel rows beside their pins while
+# the spine is placed. Left to the placer they went to the spine, and the
+# port nets ran 150 um over the lower slices unbuffered (0.70 ns of slew).
+set die_bottom  [[$block getDieArea] yMin]
+set core_bottom [[$block getCoreArea] yMin]
+set held {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  set iterms [[$bterm getNet] getITerms]
+  if {[$box yMin] != $die_bottom || [llength $iterms] != 1} {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set x [expr {([$box xMin] + [$box xMax] - [[$buffer getMaster] getWidth]) / 2}]
+  $buffer setLocation $x $core_bottom
+  $buffer setPlacementStatus FIRM
+  lappend held $buffer
+}
+utl::info FLW 863 "[llength $held] south port buffers held beside their pins"
+
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -density 0.60
+foreach buffer $held {
+  $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------

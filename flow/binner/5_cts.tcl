@@ -25,9 +25,7 @@ foreach column {0 1 2 3} {
   set box [[lindex $slices $column] getBBox]
   lappend column_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
 }
-set row_bottoms [lmap row [$block getRows] {[$row getBBox] yMin}]
-set row_tops    [lmap row [$block getRows] {[$row getBBox] yMax}]
-set spine_y     [expr {([tcl::mathfunc::min {*}$row_bottoms] + [tcl::mathfunc::max {*}$row_tops]) / 2.0 / $dbu}]
+set spine_y     [expr {([[[lindex $slices 0] getBBox] yMax] + [[[lindex $slices 4] getBBox] yMin]) / 2.0 / $dbu}]
 set core_left   [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 
 # ---------------------------------------------------------------------------
@@ -63,13 +61,16 @@ foreach iterm [$clock_net getITerms] {
 # Trunk
 # ---------------------------------------------------------------------------
 # A binary tree of BUFx24 along the spine centre: root at the west port,
-# the centre, one tap between each pair of columns, then one tap above each
-# column. Every column sees the same buffers and about 650 um of wire, so the
-# eight slice clock pins arrive together. Runs of up to 190 um are left
-# unbuffered, because at the slow corner a buffer costs more than the wire
-# delay that a repeater in the middle of such a run would save. The trunk
-# buffers are BUFx24, whose stronger edge saves about 20 ps a stage on the
-# branch points' 70 fF.
+# the centre, one tap between each pair of columns, then one buffer above
+# each column. Every slice clock pin sees five buffers and about 650 um of
+# wire (the distance from the port to the farthest column), so the eight
+# pins arrive together. The column buffer drives the two slice pins of its
+# column and nothing else, and the column's registers hang on a twin buffer
+# beside it. Register loads on the column nets had held the pins of the
+# busier columns back by up to 57 ps (run top-grt-5). Runs of up to 190 um
+# are left unbuffered, because at the slow corner a buffer costs more than
+# the wire delay that a repeater in the middle of such a run would save.
+# BUFx24 saves about 20 ps a stage over BUFx12 on the branch points' 70 fF.
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
 set repeater_gap 190.0
 
@@ -119,17 +120,23 @@ lappend trunk_nets $root_net
 set centre_net [trunk_run clkbuf_trunk_centre $root_x $centre_x $spine_y $root_net]
 
 set column_nets {}
+set tap_nets    {}
 foreach pair {0 1} {
   set west [lindex $column_x [expr {2 * $pair}]]
   set east [lindex $column_x [expr {2 * $pair + 1}]]
   set pair_x [expr {($west + $east) / 2}]
   set pair_net [trunk_run clkbuf_trunk_pair$pair $centre_x $pair_x $spine_y $centre_net]
   foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    set net [trunk_run clkbuf_trunk_column$column $pair_x [lindex $column_x $column] $spine_y $pair_net]
+    set x   [lindex $column_x $column]
+    set net [trunk_run clkbuf_trunk_column$column $pair_x $x $spine_y $pair_net]
     foreach iterm [dict get $slice_pins $column] {
       $iterm connect $net
     }
     lappend column_nets $net
+    set feed [[[$block findInst clkbuf_trunk_column$column] findITerm A] getNet]
+    set tap_net [trunk_buffer clkbuf_trunk_tap$column [expr {$x - 3.0}] $spine_y $feed]
+    lappend trunk_nets $tap_net
+    lappend tap_nets $tap_net
   }
 }
 
@@ -156,13 +163,13 @@ foreach net $trunk_nets {
 # ---------------------------------------------------------------------------
 # Register trees
 # ---------------------------------------------------------------------------
-# Each column's registers hang on a tap buffer fed from the column net. The
+# Each column's registers hang on a buffer fed from the column's tap. The
 # tree builder then builds below the listed nets only, so the trunk stays as
 # placed. Gated branches are listed too, or they would get no tree.
 set register_nets {}
 foreach column {0 1 2 3} {
   set x [lindex $column_x $column]
-  set net [trunk_buffer clkbuf_registers$column [expr {$x + 4.0}] $spine_y [lindex $column_nets $column]]
+  set net [trunk_buffer clkbuf_registers$column [expr {$x - 6.0}] $spine_y [lindex $tap_nets $column]]
   foreach iterm [dict get $register_pins $column] {
     $iterm connect $net
   }
@@ -337,8 +344,7 @@ set slice_clock_pins [lmap slice $slices {get_pins -of_objects [get_cells [$slic
 set slice_arrival    [mean_arrival $slice_clock_pins]
 set target           [expr {$slice_arrival + $slice_tree}]
 utl::info FLW 872 [format "Slice clock pins at %.0f ps, slice registers at %.0f ps" $slice_arrival $target]
-foreach buffer {clkbuf_trunk_root clkbuf_trunk_centre clkbuf_trunk_pair0 clkbuf_trunk_pair1
-                clkbuf_trunk_column0 clkbuf_trunk_column1 clkbuf_trunk_column2 clkbuf_trunk_column3} {
+foreach buffer [lsort -dictionary [lmap cell [get_cells clkbuf_trunk_*] {get_full_name $cell}]] {
   puts [format "%-22s A %6.1f ps  Y %6.1f ps" $buffer [arrival [get_pins $buffer/A]] [arrival [get_pins $buffer/Y]]]
 }
 
@@ -370,13 +376,14 @@ foreach inst [$block getInsts] {
   lappend roots [list [$inst findITerm CLK] $registers $column]
 }
 
-# Feeds a root may take, latest first, all within reach of its column
-set pair_nets [lmap pair {0 1} {[[$block findInst clkbuf_trunk_pair$pair] findITerm Y] getNet}]
+# Feeds a root may take, latest first, all within reach of its column. The
+# earlier feeds are nets that every slice clock pin shares, so a root there
+# delays the eight pins alike.
 set feeds [dict create \
-  0 [list [lindex $column_nets 0] [lindex $pair_nets 0] $root_net] \
-  1 [list [lindex $column_nets 1] [lindex $pair_nets 0]] \
-  2 [list [lindex $column_nets 2] [lindex $pair_nets 1]] \
-  3 [list [lindex $column_nets 3] [lindex $pair_nets 1]]]
+  0 [list [lindex $tap_nets 0] $root_net] \
+  1 [list [lindex $tap_nets 1] $centre_net] \
+  2 [list [lindex $tap_nets 2] $centre_net] \
+  3 [list [lindex $tap_nets 3] $centre_net]]
 
 # First pass: each root onto the latest feed that leaves room for delay,
 # including the buffer that parts it from the trunk (below)
@@ -449,8 +456,6 @@ utl::info FLW 874 [format "%d register trees at %.0f to %.0f ps against %.0f ps,
   [llength $plan] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target $delay_count]
 detailed_placement
 estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
 
 tee -quiet -file $reports/5_cts_latency.txt {report_clock_latency}
 foreach pin $slice_clock_pins {
@@ -468,6 +473,8 @@ estimate_parasitics -placement
 
 # The trunk is placed by hand: repair must not buffer or resize it. On the
 # routed top of run top-route-3 repair had put nine wire buffers into it.
+# repair_clock_nets is left out, because it put a wire buffer into the
+# centre's western branch alone, which held columns 0 and 1 back by 26 ps.
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 set_dont_touch [get_cells clkbuf_trunk_*]
 

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_binner_corners
+read_binner_corners {slow typical fast}
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_binner_constraints
@@ -64,10 +64,48 @@ write_guides $build/6_route.guide
 estimate_parasitics -global_routing
 report_binner_corners 6_grt_repaired
 
-# The slice clock pins on the routed trunk, against 309 ps estimated in 5_cts
+# ---------------------------------------------------------------------------
+# Clock arrivals
+# ---------------------------------------------------------------------------
+foreach buffer [lsort -dictionary [lmap cell [get_cells clkbuf_trunk_*] {get_full_name $cell}]] {
+  puts [format "%-30s A %6.1f ps  Y %6.1f ps" $buffer \
+    [get_property [get_pins $buffer/A] arrival_max_rise] [get_property [get_pins $buffer/Y] arrival_max_rise]]
+}
+set slice_arrivals {}
 foreach pin [get_pins -hierarchical */core_clk] {
   if {[string match *u_slice* [get_full_name $pin]]} {
-    puts [format "%-28s %6.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    set arrival [get_property $pin arrival_max_rise]
+    lappend slice_arrivals $arrival
+    puts [format "%-28s %6.1f ps" [get_full_name $pin] $arrival]
   }
 }
+set register_arrivals {}
+set register_total    0.0
+set registers [concat [get_cells -filter "ref_name =~ SDFH*" *] [get_cells -filter "ref_name =~ DFF*" *]]
+foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
+  if {[get_name [lindex [get_property $pin clocks] 0]] eq "core_clk"} {
+    set arrival [get_property $pin arrival_max_rise]
+    lappend register_arrivals $arrival
+    set register_total [expr {$register_total + $arrival}]
+  }
+}
+set first [tcl::mathfunc::min {*}$slice_arrivals]
+set last  [tcl::mathfunc::max {*}$slice_arrivals]
+utl::info FLW 884 [format "Slice clock pins at %.1f to %.1f ps (spread %.1f ps), %d top registers at %.1f ps mean" \
+  $first $last [expr {$last - $first}] [llength $register_arrivals] \
+  [expr {$register_total / [llength $register_arrivals]}]]
+
+# ---------------------------------------------------------------------------
+# Electrical limits
+# ---------------------------------------------------------------------------
+foreach corner {slow typical fast} {
+  set file $reports/6_grt_${corner}_limits.txt
+  report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators -digits 3 > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  utl::info FLW 885 "$corner: [regexp -all {VIOLATED} $text] slew, capacitance and fanout violations"
+  report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -max_count 5 -digits 3 >> $file
+}
+
 write_db $build/6_grt.odb

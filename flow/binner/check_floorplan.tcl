@@ -56,32 +56,58 @@ foreach row {0 4} {
 }
 verdict "channels at most 12 um" [expr {$widest > 0.0 && $widest <= 12.0}] [format "widest %.2f um" $widest]
 
-# The spine lies between the rows' port edges and holds every row
+# The spine lies between the rows' port edges. Rows and cells stand in the
+# spine and in the three channels of the lower row, which hold the south
+# ports' buffers.
 set spine_bottom [[[lindex $slices 0] getBBox] yMax]
 set spine_top    [[[lindex $slices 4] getBBox] yMin]
-set stray_rows 0
+set lower_channels {}
+foreach column {0 1 2} {
+  lappend lower_channels [list [[[lindex $slices $column] getBBox] xMax] [[[lindex $slices [expr {$column + 1}]] getBBox] xMin]]
+}
+
+proc in_lower_channel {box} {
+  global lower_channels spine_bottom
+  foreach channel $lower_channels {
+    lassign $channel west east
+    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] <= $spine_bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc in_cell_area {box} {
+  global spine_bottom spine_top
+  return [expr {([$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top) || [in_lower_channel $box]}]
+}
+
+set stray_rows    0
+set channel_rows  0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+  if {![in_cell_area $box]} {
     incr stray_rows
+  } elseif {[in_lower_channel $box]} {
+    incr channel_rows
   }
 }
 set spine_height [microns [expr {$spine_top - $spine_bottom}]]
 verdict "spine of about 40 um" [expr {$spine_height >= 36.0 && $spine_height <= 44.0}] \
   [format "%.2f um" $spine_height]
-verdict "rows only in the spine" [expr {$stray_rows == 0}] "$stray_rows rows outside"
+verdict "rows in the spine and lower channels" [expr {$stray_rows == 0 && $channel_rows > 0}] \
+  "$stray_rows rows outside, $channel_rows in the channels"
 
 set stray_cells 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  set box [$inst getBBox]
-  if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+  if {![in_cell_area [$inst getBBox]]} {
     incr stray_cells
   }
 }
-verdict "standard cells only in the spine" [expr {$stray_cells == 0}] "$stray_cells cells outside"
+verdict "cells in the spine and lower channels" [expr {$stray_cells == 0}] "$stray_cells cells outside"
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -105,10 +131,6 @@ proc pin_side {bterm} {
   return [list inside $layer $box]
 }
 
-set lower_left  [[[lindex $slices 0] getBBox] xMin]
-set lower_right [[[lindex $slices 3] getBBox] xMax]
-set middle_left  [expr {$lower_left + ($lower_right - $lower_left) / 4}]
-set middle_right [expr {$lower_right - ($lower_right - $lower_left) / 4}]
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -125,8 +147,7 @@ foreach bterm [$block getBTerms] {
   } elseif {[regexp {^flush_} $name]} {
     set wanted [expr {$side eq "east"}]
   } else {
-    set wanted [expr {$side eq "south" && $layer eq "M7" &&
-                      [$box xMin] >= $middle_left && [$box xMax] <= $middle_right}]
+    set wanted [expr {$side eq "south" && $layer eq "M5" && [in_lower_channel $box]}]
   }
   if {!$wanted} {
     lappend misplaced $name
