@@ -83,9 +83,9 @@ and their hold is. The project's scan-port check proves on both final netlists t
 --------
 
 The west and east pins lie on M4 within the height of the spine, and ``core_clk``
-lands on M6 at the spine's centre, where the clock trunk starts. The south pins lie
-on M7, most of them near the middle of the edge. The scan pins of core chains 4c to
-4c+3 sit below column c (section 7).
+lands on M6 on the west edge at the spine's centre line, where the clock trunk
+starts. The south pins lie on M5 in three groups at the mouths of the lower
+channels, each beside its own buffer in the channel rows (section 7).
 
 3. Clocks
 =========
