@@ -37,6 +37,8 @@ slice-so-2        7c63b14   sign-off    -49.3      -2.90     -7.9    0         0
 top-so-1          175068d   sign-off    +47.2      0.0       -6.8    0         86     4,814 (spine)    `signoff_2.rst`_
 top-grt-5         88df015   global rt.  -1.0       -0.001    +7.5    0         --     trunk at 3x      `top_grt_5.rst`_
 top-pdn-1         ed234fc   ir only     --         --        --      --        --     1.77/1.84% drop  `top_pdn_1.rst`_
+slice-cts-3       7bd3b8a*  clock tree  +3.0       0.0       +8.4    --        --     55% (trial)      `slice_cts_3.rst`_
+top-grt-6         a644596*  global rt.  +1.4       0.0       +8.0    0         --     pins 305-316 ps  `top_grt_6.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -58,3 +60,5 @@ top-pdn-1         ed234fc   ir only     --         --        --      --        -
 .. _signoff_2.rst: signoff_2.rst
 .. _top_grt_5.rst: top_grt_5.rst
 .. _top_pdn_1.rst: top_pdn_1.rst
+.. _slice_cts_3.rst: slice_cts_3.rst
+.. _top_grt_6.rst: top_grt_6.rst
