@@ -48,7 +48,7 @@ report_binner_corners 6_grt
 # repaired on the global routes and the design is then routed again from
 # scratch. The incremental router stopped on the trunk's double-width nets
 # (GRT-0228) in the middle of the setup repair.
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
@@ -56,6 +56,20 @@ if {[catch {check_placement -verbose} message]} {
   utl::error FLW 883 "Placement is not legal after repair: $message"
 }
 
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $reports/6_congestion_repaired.rpt \
+  -verbose
+estimate_parasitics -global_routing
+
+# The new routes detour round the inserted cells, and about 130 long spine
+# nets (broadcast data into the outer columns) came out over the slew limit
+# again. A second design repair on those routes left 4 at SS (run top-route-5).
+repair_design -slew_margin 10
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  utl::error FLW 893 "Placement is not legal after the second repair: $message"
+}
 global_route \
   -congestion_iterations 50 \
   -congestion_report_file $reports/6_congestion_repaired.rpt \
