@@ -110,3 +110,33 @@ proc eco_detailed_route {block drc_report} {
   }
   utl::error FLW 904 "Detailed routing stopped on pins without access after five attempts"
 }
+
+# The incremental router can leave shorts and spacing markers on nets that it
+# did not route again, where a new wire meets an old one (130 markers in run
+# slice-route-3, on scan enable and hold nets). Every net of a marker then
+# loses its wires and the router runs again, up to three rounds.
+proc eco_clear_markers {block drc_report} {
+  for {set round 1} {$round <= 3 && [eco_drc_count $drc_report] > 0} {incr round} {
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set names [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      dict set names $name 1
+    }
+    set cleared 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    utl::info FLW 905 "Round $round: [eco_drc_count $drc_report] routing violations, $cleared nets routed again"
+    eco_detailed_route $block $drc_report
+  }
+}

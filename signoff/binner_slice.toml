@@ -4,10 +4,15 @@
 include = "signoff/binner_slice.limits.toml"
 design  = "designs/binner_slice.json"
 
+# The slice's build folder. A database repaired or rebuilt elsewhere is judged
+# with -D slice_build=FOLDER.
+[vars]
+slice_build = "build/binner_slice"
+
 [files]
-synth = "build/binner_slice/synth.v"
-odb   = "build/binner_slice/final.odb"
-gds   = "build/binner_slice/final.gds"
+synth = "$slice_build/synth.v"
+odb   = "$slice_build/final.odb"
+gds   = "$slice_build/final.gds"
 
 # ---------------------------------------------------------------------------
 # Memories

@@ -43,8 +43,8 @@ global_connect
 check_slice_supplies
 
 # The extractor drops the router's patches, so both are written first
-write_db  $build/final.odb
-write_def $build/final.def
+write_db  $build/droute.odb
+write_def $build/droute.def
 
 # -----------------------------------------------------------------------------
 # Extraction
@@ -52,9 +52,9 @@ write_def $build/final.def
 # ASAP7 has one set of extraction rules, which both corners read
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/droute.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/droute.spef
 }
 
 # -----------------------------------------------------------------------------

@@ -1,25 +1,23 @@
 # -----------------------------------------------------------------------------
 # 7_eco.tcl  Repair on the routed slice: clock slew, data slew, setup, hold
 # -----------------------------------------------------------------------------
-# Reads the final database of 7_droute.tcl with its extracted parasitics,
+# Reads the routed database of 7_droute.tcl with its extracted parasitics,
 # repairs what the extraction shows, routes the touched nets again and writes
-# eco.odb, eco.def and eco.spef beside it. It is not part of the build chain
-# yet: its detailed routing has stopped on pins without access points
-# (DRT-1231) in every run so far, so `make slice-eco` runs it on its own.
+# the slice's final database, DEF and parasitics.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. eco.tcl]
 
 read_slice_corners
-read_db $build/final.odb
+read_db $build/droute.odb
 set ::clock_tree_built 1
 read_slice_constraints
 set_slice_estimates
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/droute.spef
 }
 
 set platform_dir $::env(PLATFORM_DIR)
@@ -89,8 +87,8 @@ utl::info FLW 796 "$split_pins register clock pins over $clock_slew_limit ps on 
 # Data slew, setup and hold
 # -----------------------------------------------------------------------------
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
 # -----------------------------------------------------------------------------
 # Placement of new and resized cells
@@ -107,6 +105,7 @@ global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.
 # Detailed routing and fill
 # -----------------------------------------------------------------------------
 eco_detailed_route $block $reports/7_eco_drc.rpt
+eco_clear_markers $block $reports/7_eco_drc.rpt
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 if {[catch {check_placement -verbose} message]} {
@@ -116,17 +115,17 @@ global_connect
 check_slice_supplies
 
 # The extractor drops the router's patches, so both are written first
-write_db  $build/eco.odb
-write_def $build/eco.def
+write_db  $build/final.odb
+write_def $build/final.def
 
 # -----------------------------------------------------------------------------
 # Extraction and reports
 # -----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
+write_spef $build/final.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
+  read_spef -corner $corner $build/final.spef
 }
 
 report_slice_arrivals $reports/7_eco_arrivals.txt

@@ -133,8 +133,19 @@ $(SLICE_BUILD)/droute.md5: slice-always $(SLICE_BUILD)/6_grt.odb
 	$(call slice_checksum,$(SLICE_BUILD)/6_grt.odb $(SLICE_SDC) $(SLICE_FLOW)/load.tcl \
 	  $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/7_droute.tcl)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/droute.md5
+$(SLICE_BUILD)/droute.odb: $(SLICE_BUILD)/droute.md5
 	time $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_droute.log $(SLICE_FLOW)/7_droute.tcl
+
+$(SLICE_BUILD)/droute.def $(SLICE_BUILD)/droute.spef: $(SLICE_BUILD)/droute.odb
+
+# Repair on the routed slice and its extraction: setup, hold and slew, with
+# the touched nets routed again
+$(SLICE_BUILD)/eco.md5: slice-always $(SLICE_BUILD)/droute.odb
+	$(call slice_checksum,$(SLICE_BUILD)/droute.odb $(SLICE_BUILD)/droute.spef $(SLICE_SDC) \
+	  $(SLICE_FLOW)/load.tcl $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/7_eco.tcl $(SLICE_ROOT)/flow/eco.tcl)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.md5
+	time $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_eco.log $(SLICE_FLOW)/7_eco.tcl
 
 $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/final.odb
 
@@ -143,11 +154,6 @@ $(SLICE_BUILD)/routed.png: $(SLICE_BUILD)/final.odb $(SLICE_FLOW)/picture.tcl
 	  $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/picture_routed.log $(SLICE_FLOW)/picture.tcl
 
 slice-route: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/routed.png
-
-# Repair on the routed slice, outside the chain (see 7_eco.tcl)
-.PHONY: slice-eco
-slice-eco: $(SLICE_BUILD)/final.odb
-	time $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_eco.log $(SLICE_FLOW)/7_eco.tcl
 
 # -----------------------------------------------------------------------------
 # GDS
