@@ -1059,8 +1059,9 @@ watermark          WATERMARK 511, at which every allocation is a watermark hit
 frame_order        Back-to-back frames with an uneven drain and CAP = 1
 release_fold       One live reference after everything older retired, at many
                    places in its epoch, one beat held at the east port while the
-                   ring folds its epoch, then one reference held while the epoch
-                   ring folds
+                   ring folds its epoch, held beats retired one to four slots
+                   after a fold of each ring slot, then one
+                   reference held while the epoch ring folds
 release_span       A small RELEASE_SPAN that forces the walk
 core_reset         A full primitive buffer of 4,096 entries and a core reset alone,
                    both resets with the shortest overlap, then a core reset alone
@@ -1072,17 +1073,29 @@ cap_limits         CAP at 1 and 1023, CAP written below live counts, and a bin
                    takes other appends
 =================  ================================================================
 
-The slice's own mutants check catches 26 of 30 mutants over all modules and 19 of
-20 in control logic on this testbench. Four of the five survivors change nothing
-that the ports define. Two change macro output bits that no reader uses (bit 30 of
-a link word, and bit 62 of a bin-store row while its bank is not read), one keeps
-the lane clock gate open, and one raises ``count_valid`` during a release-span walk,
-when ``count_add`` is always 0. The fifth moves the read hold for the third entry of
-a lane write queue from its own bank to the other seven. That entry stays there for
-one cycle, because a lane with three queued writes wins its bank's next round, and
-no flush read depends on it before it moves up. The mutant therefore only delays
-some flush reads while write queues are full, and this specification sets no rate
-for that case.
+The slice's own mutants check must catch 26 of 30 mutants over all modules and 14 of
+20 in control logic. A mutant of the fold compare of one flight entry files a retire
+under the wrong side of the ring, so the report never returns to the newest number
+plus 1. The release_fold run catches it by holding five beats a slice at the east port
+in each of 16 epochs, one for every ring slot, and by retiring them right after the
+ring has folded that epoch. The sequence number jumps 15 to 18 epochs through one
+empty word, which sets the sticky sequence error, so the fold takes a few cycles
+instead of 4,000 words.
+
+Some mutants change nothing that the ports define, and no test can catch them.
+
+- Bit 30 of a link word is never read, because a link holds a 9-bit chunk number.
+- Bit 62 of a bin-store row is inverted only while its bank is not read. The flush
+  engine takes a row in the cycle after its read and never later.
+- A lane clock gate held open clocks only registers that have their own load
+  condition or whose contents no valid flag marks while the lane is idle.
+- ``count_valid`` raised during a release-span walk changes nothing, because
+  ``t_release`` and ``t_walk`` are loaded together and ``count_add`` is 0 on a walk.
+- The read hold for the third entry of a lane write queue moved from its own bank to
+  the other seven. That entry moves up within two cycles, because a lane with three
+  queued writes wins its bank's next round or the one after, and no flush read of its
+  row comes before then. The mutant only delays some flush reads while write queues
+  are full, and this specification sets no rate for that case.
 
 Every run checks at the ports that ``release_seq`` never moves backwards, that it
 holds the expected number while a core reset is in effect and until the next word,

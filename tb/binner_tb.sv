@@ -1416,6 +1416,7 @@ module binner_tb;
 
     release_order_cases();
     release_flight_fold();
+    release_flight_sweep();
 
     set_cap(2);
     ready_percent = 100;
@@ -1573,6 +1574,63 @@ module binner_tb;
     if (release_seq != next_seq)
       fail($sformatf("release_seq %06h after the folded reference retired, expected %06h", release_seq,
                      next_seq));
+  endtask
+
+  // ===========================================================================
+  // Flight entries across a fold, part of release_fold
+  // ===========================================================================
+
+  // Each round holds five four-reference beats a slice at the east port in one epoch, then
+  // jumps the sequence 15 to 18 epochs so that the ring folds that epoch and one to three
+  // more. The beats retire right after, so the flight entries and reference positions meet
+  // folds of every ring slot, and a retire filed under the wrong side leaves the report stuck.
+  task automatic release_flight_sweep();
+    logic [15:0] epoch;
+
+    wait_drained(40);
+    set_cap(4);
+    epoch = next_seq[23:8] + 16'd1;
+    for (int round = 0; round < 16; round++) begin
+      int tiles [SLICES][5];
+
+      // Empty ring, based on the epoch of the first word
+      while (epoch[3:0] != 4'(7 * round)) epoch++;
+      ready_percent = 0;
+      next_seq = {epoch, 8'd0};
+      send_shape(empty_shape());
+
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int beat = 0; beat < 5; beat++) tiles[slice][beat] = lane_tile(slice, beat % 2, 8 * round + beat);
+      end
+      for (int beat = 0; beat < 5; beat++) begin
+        repeat (4) begin
+          for (int slice = 0; slice < SLICES; slice++) send_tile(tiles[slice][beat]);
+        end
+      end
+      wait_sent();
+      core_cycles(40);
+
+      // Fold
+      epoch    = epoch + 16'd15 + 16'(round % 4);
+      next_seq = {epoch, 8'd0};
+      send_shape(empty_shape());
+      wait_sent();
+      core_cycles(20);
+      if (outstanding != 4 * 5 * SLICES)
+        fail($sformatf("%0d references held before the fold, expected %0d", outstanding, 4 * 5 * SLICES));
+
+      ready_percent = 100;
+      wait_drained(40);
+      if (release_seq != next_seq)
+        fail($sformatf("release_seq %06h after beats retired across a fold of epoch %04h, expected %06h",
+                       release_seq, epoch - 16'd15 - 16'(round % 4), next_seq));
+      epoch++;
+    end
+
+    // Jumps leave the sticky sequence error set
+    ahb_write(REG_STATUS, 32'h1);
+    seq_error = 1'b0;
+    ahb_expect(REG_STATUS, 32'h2);
   endtask
 
   // ===========================================================================
