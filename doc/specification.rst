@@ -1084,7 +1084,8 @@ instead of 4,000 words.
 
 Some mutants change nothing that the ports define, and no test can catch them.
 
-- Bit 30 of a link word is never read, because a link holds a 9-bit chunk number.
+- Bits 9 to 31 of a link word are written as 0 and never read, because a link holds
+  a 9-bit chunk number.
 - Bit 62 of a bin-store row is inverted only while its bank is not read. The flush
   engine takes a row in the cycle after its read and never later.
 - A lane clock gate held open clocks only registers that have their own load
@@ -1096,6 +1097,22 @@ Some mutants change nothing that the ports define, and no test can catch them.
   queued writes wins its bank's next round or the one after, and no flush read of its
   row comes before then. The mutant only delays some flush reads while write queues
   are full, and this specification sets no rate for that case.
+- The W stage's clock gate without its reset term. No register on that clock has a
+  reset, and each is loaded from S4 before ``w_valid`` marks it.
+- A slice that leaves a primitive out of its report while the primitive is alone in
+  S3. The other slice of the same column receives the same words in the same cycles
+  and holds that primitive no further on than S3, so its own report keeps the top
+  minimum where it was. The early report can re-arm that slice's release-span walk
+  only while the slice holds no live reference, at a cycle that depends on pipeline
+  timing that no port defines.
+- A bit of the age compare between the oldest unfinished primitive and the oldest
+  live epoch or floor. Primitives are counted in order, so the unfinished one is never
+  the older of the two unless the sequence jumps backwards, after which the interface
+  document leaves ``release_seq`` unspecified.
+
+The runs reach only the low bits of the counters. A stuck bit 22 of PRIM_COUNT shows only
+after 2^22 words, about 4.2 million cycles, against about 200,000 cycles in all the
+runs together.
 
 Every run checks at the ports that ``release_seq`` never moves backwards, that it
 holds the expected number while a core reset is in effect and until the next word,

@@ -39,6 +39,10 @@ top-grt-5         88df015   global rt.  -1.0       -0.001    +7.5    0         -
 top-pdn-1         ed234fc   ir only     --         --        --      --        --     1.77/1.84% drop  `top_pdn_1.rst`_
 slice-cts-3       7bd3b8a*  clock tree  +3.0       0.0       +8.4    --        --     55% (trial)      `slice_cts_3.rst`_
 top-grt-6         a644596*  global rt.  +1.4       0.0       +8.0    0         --     pins 305-316 ps  `top_grt_6.rst`_
+slice-route-3     82c07ae*  repair      +10.2      0.0       +7.8    0         0      13,913 (55%)     `slice_route_3.rst`_
+top-route-5       82cc5a5   global rt.  +8.1       0.0       +8.3    0         --     det. rt. lost    `top_route_5.rst`_
+slice-so-3        7bd3b8a   sign-off    -16.4      --        -3.2    0         0      13,828 (54.5%)   `signoff_3.rst`_
+slice-so-5        b18deb7   sign-off    +7.9       0.0       +7.6    0         0      13,834 (54.5%)   `signoff_3.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -62,3 +66,6 @@ top-grt-6         a644596*  global rt.  +1.4       0.0       +8.0    0         -
 .. _top_pdn_1.rst: top_pdn_1.rst
 .. _slice_cts_3.rst: slice_cts_3.rst
 .. _top_grt_6.rst: top_grt_6.rst
+.. _slice_route_3.rst: slice_route_3.rst
+.. _top_route_5.rst: top_route_5.rst
+.. _signoff_3.rst: signoff_3.rst

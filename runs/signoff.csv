@@ -22,15 +22,15 @@ binner_slice,bench_flush_accept_to_beat_cycles,21
 binner_slice,bench_flush_latency_cycles,9
 binner_slice,bench_flush_rate_pct,98.2
 binner_slice,bench_prim_rate_pct,100
-binner_slice,cell_area_um2,6895.73
+binner_slice,cell_area_um2,6390.03
 binner_slice,core_area_um2,25523.6
 binner_slice,die_area_um2,26220.9
 binner_slice,excepted_endpoints,0
 binner_slice,exceptions,1
-binner_slice,hold_slack_ns,-0.007851
+binner_slice,hold_slack_ns,0.00756
 binner_slice,period_ns,1.25
-binner_slice,power_mw,75.3017
-binner_slice,setup_slack_ns,-0.04934
-binner_slice,synth_cells,39696
-binner_slice,timed_endpoints,33968
-binner_slice,wire_length_um,341519
+binner_slice,power_mw,75.3505
+binner_slice,setup_slack_ns,0.007932
+binner_slice,synth_cells,39918
+binner_slice,timed_endpoints,34276
+binner_slice,wire_length_um,339520

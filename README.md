@@ -15,89 +15,77 @@ eight times. The top (`binner`) holds the eight slices and a central spine with
 the broadcast, flush merge, release minimum and AHB registers. The core clock
 runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
-![Routed slice, run slice-route-2](runs/slice_route_2.png)
-
 ![Routed top, run top-route-4](runs/top_route_4.png)
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit e350278.
-After it, an RTL change needs a reason from a report, a review or a failing
-test, and coverage runs in CI (lines 99.2% and branches 99.4% of the RTL in the
-top's configuration). The specification, the reference and protocol models,
-the testbench and the flows of both levels are in.
+The design is **not signed off**. The slice passes `signoff run` (run
+slice-so-5), but the top has no whole run on the present RTL, some of the
+project's own checks fail or have not run on the new databases, `make signoff`
+has not been run from a clean clone, and release 1.0 has not been made.
 
-Both levels have a routed database and GDS, and `signoff run` has been run
-whole on both, in the func and shift modes:
+The RTL changed after the freeze at e350278, each change with a report behind
+it: the slice's port registers lost their reset and the live tracker picks the
+retiring entry a cycle ahead (f7cd59b, setup), the top's scan chains run
+through the slices in the RTL and two pairs of equal registers are kept apart
+(a644596, equiv and rtl), `ahb_hreadyout` comes from one register, and a new
+bench check catches a live-tracker mutant (b18deb7).
 
-- Slice, run slice-so-2 (routed database of slice-route-2, configuration of
-  commit 7c63b14): SIGNOFF FAIL. Structure failed only on its stale pending
-  row (the 29 unread inputs are now listed with reasons); slack, clock slew
-  and one data slew are open (setup -49.3 ps at SS on the cfg_release_span
-  port paths, hold -7.9 ps at FF, clock slew 95.2 ps against 60 at TT). Every
-  other check passed, DRC, LVS and IR drop (0.35%) among them.
-- Top, run top-so-1 (routed database of top-route-4 with the trunk buffers'
-  supply pins connected, configuration of commit 175068d): SIGNOFF FAIL.
-  Setup is met in both modes at every corner (+47.2 ps at SS); hold misses
-  by 6.8 ps at FF (20 endpoints, broadcast column 1 into slice 1); slew is
-  over the limit on 211 pins at SS (the south ports' long nets); static IR
-  drop is 5.7% (VDD) and 6.3% (VSS) against 1.9%; DRC finds 86 width markers
-  on the clock trunk (twice the minimum width on M6 and M7, which the deck
-  forbids; the flow now uses three times, globally routed in top-grt-5 but
-  not yet in detail); rtl leaves 778 registers unproved behind a register that
-  synthesis merged; equiv is open on a 'tool:' row (the slices' scan_in pins,
-  rewired by stitching, cannot be listed under [[inserted]]; check-scan stands
-  in); levels waits for a slice PASS. Every clock check passed (port skew
-  19.9 ps, clock slew 41.3 ps), as did placement, grid, macros, routing,
-  crossings, gatesim, power (612.3 mW), LVS and the constraint checks.
-  Record: runs/signoff_2.rst.
+Slice. Run slice-route-3 rebuilt the slice on that RTL with a clock tree built
+by hand, scan chains stitched leaf by leaf and a repair stage on the routed
+database (runs/slice_route_3.rst). It was signed off in run slice-so-5 (commit
+b18deb7): **SIGNOFF PASS** at the slice level, in the func and shift modes,
+with +7.9 ps setup at SS, +7.6 ps hold at FF, clock slew 29.7 ps at TT, static
+IR drop 0.32% and no DRC marker (runs/signoff_3.rst). The signed-off database
+is the repaired one, built in build/binner_slice_eco; the repair stage's last
+step (routing again the nets of 130 markers the incremental router left) ran
+as a session of its own there and is now part of 7_eco.tcl, which has not yet
+run in one piece. The project's area check still fails by 0.18 points: the
+placement input fills 53.18% of the core against 53% (54.51% routed).
 
-The top of run top-route-4 is built on the slice's own views. Its clock
-trunk now runs on M5 to M7, which brought the slice clock pins from 471-569
-ps (top-route-3) to 363-403 ps. The channels between slices are closed below
-M7 and the scan pins sit below their columns; the func-mode setup of the
-scan ports is left untimed, with check-scan proving that scan_in reaches
-only SI pins deselected by scan_en. The south ports' slew misses did not
-fall (211 pins against 162 in top-so-part-1): their nets still run 150 um
-over the lower slices before the first buffer.
+Top. Run top-route-5 rebuilt the top on the new RTL with the power grid of
+top-pdn-1, the balanced trunk and the south pins at the lower channels. It
+reached global routing without overflow at +8.1 ps setup and +8.3 ps hold,
+slice clock pins at 302.9 to 306.7 ps and 4 slew misses at SS, but its
+detailed routing was killed for memory (runs/top_route_5.rst). The
+top's newest whole sign-off run is therefore still top-so-1, on the RTL and
+floorplan before these changes (runs/signoff_2.rst). On the new RTL, the
+top's rtl and equiv checks pass on its stitched netlist (7,410 of 7,410
+registers proved against the RTL, 2,504 of 2,504 slice inputs against
+synthesis), and the ir check on the routing of top-route-4 with the new grid
+reads 1.77% on VDD and 1.84% on VSS against 1.9% (runs/top_pdn_1.rst).
 
-The project's own checks ran on the final data of both levels (build folder
-build/check): check-cells-all (6 of 6 files clean), check-scan (all 4 slice
-and 17 top chains shift; the scan-port structure holds on both netlists),
-check-area (utilization 56.5% fails against 55%), check-clock (724.6 ps from
-the core port against 595, skew 171.7 ps against 100), check-flat (setup
--43.9 ps at SS inside the slices, hold -16.0 ps at FF in func and -11.4 ps in
-shift) and check-reset (no unknown sample in 600 cycles). `make signoff` has not been run end to end from a clean checkout;
-its steps ran one by one. Every open check stands in `signoff/pending`, with
-the project's own checks under keys without a colon.
+Open items, each with its figure and run, stand in `signoff/pending`; the
+project's own checks are listed there under keys without a colon.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Each figure names the run and commit that produced it (runs/runs.rst
-lists them). Slack is at the SS corner (0.63 V, 100 C) with 5% derates. Figures
-from a run on interim slice views are estimates.
+figures, each with the run and commit that produced it (runs/runs.rst lists
+the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.25 ns | sign-off: setup -49.3 ps at SS (port path cfg_release_span, TNS -2.9 ns), hold -7.9 ps at FF; flow: -43.9 ps (live tracker) | slice-so-2, 7c63b14 |
-| Core clock, top | 1.25 ns | sign-off: setup +47.2 ps at SS (both modes, every corner), hold -6.8 ps at FF (20 endpoints); flat timing with the slices: setup -43.9 ps inside the slices, hold -16.0 ps at FF | top-so-1, 175068d; check-flat |
-| Fabric clock | 2.5 ns | setup and hold met in sign-off at every corner (the 20 hold misses are core_clk paths) | top-so-1, 175068d |
-| Slice cells | 26,000 planned, 52,000 ceiling | 39,710 synthesized (LANES = 2) | slice-route-1, f48805e |
-| Top cells | 12,000 planned, 24,000 ceiling | 24,162 synthesized, slices as black boxes (over the ceiling by 162) | top-route-2, e350278 |
+| Core clock, slice | 1.25 ns | setup +7.9 ps at SS, hold +7.6 ps at FF (sign-off, both modes) | slice-so-5, b18deb7 |
+| Core clock, top | 1.25 ns | global route: setup +8.1 ps at SS, hold +8.3 ps at FF; last whole run: setup +47.2 ps, hold -6.8 ps at FF | top-route-5, 82cc5a5; top-so-1, 175068d |
+| Fabric clock | 2.5 ns | setup and hold met at every corner | top-so-1, 175068d |
+| Slice cells | 26,000 planned, 52,000 ceiling | 39,918 synthesized, 42,476 placed (LANES = 2) | slice-so-5, b18deb7 |
+| Top cells | 12,000 planned | 24,171 synthesized, slices as black boxes (sign-off's size check passed on 24,162 in top-so-1) | top-route-5, a644596 |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
-| Slice utilization | 53% | 53.0% placed, 56% routed (open) | slice-route-2, ecb78c4 |
-| SLVT share per level | at most 35% | slice 14.7%, top 4.1% of cells | check-area on slice-route-2 and top-route-4 |
-| `prim_rate_pct` | at least 95 | 100 | bench run workload, e350278 |
-| `append_rate_pct` | at least 95 | 100 | bench run append_burst, e350278 |
-| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | bench run frame_drain, cdca88b |
-| `flush_latency_cycles` | at most 17 | 9 | bench run cap_latency, e350278 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30 and 15 of 20 (e350278); slice 26 of 30 and 19 of 20 (cdca88b) | function checks |
-| Coverage | 90% of lines and branches | 99.2% of lines, 99.4% of branches | function check, e350278 |
-| Clock insertion | 595 ps from the core port, 350 ps in a slice | 724.6 ps from the core port (slice clock pins at 363.3 to 403.1 ps), 323.5 ps inside a slice (open) | check-clock on slice-so-2 and top-so-1 outputs |
-| Clock skew | 100 ps overall, 80 ps in a slice | 171.7 ps overall; 131.0 ps in a slice over registers and memories, 70.6 ps over registers (open) | check-clock, slice-so-2 |
-| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.35%; top 5.66% VDD, 6.34% VSS with the slices (open) | slice-so-2, top-so-1 |
-| Channels between slices | at most 12 um | 10.84 um | check-area on top-route-4 |
+| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | slice-so-5, b18deb7 |
+| Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | top-route-5, a644596 |
+| Slice utilization | 53% of the core at placement | 53.18% (placement input), 54.51% routed (open) | check-area on slice-route-3 |
+| SLVT share per level | at most 35% | slice 17.1%, top 4.2% of cells | check-area on slice-route-3 and top-route-5 (global route) |
+| `prim_rate_pct` | at least 95 | 100 | slice-so-5, b18deb7 |
+| `append_rate_pct` | at least 95 | 100 | slice-so-5, b18deb7 |
+| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | slice-so-5, b18deb7 |
+| `flush_latency_cycles` | at most 17 | 9 | slice-so-5, b18deb7 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-5, b18deb7; function checks, b18deb7 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches (slice) | slice-so-5, b18deb7 |
+| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | slice: registers at a mean of 233.2 ps after the slice pin, skew 70.7 ps (sign-off); trunk: slice pins at 302.9 to 306.7 ps on global routes; whole tree not yet measured (open) | slice-so-5; top-route-5 |
+| Clock skew | 100 ps overall, 60 ps in a slice | 70.7 ps over the slice's registers (sign-off), 3.7 ps between slice pins (global route) (open) | slice-so-5; top-route-5 |
+| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.77% VDD, 1.84% VSS with the new grid on the routing of top-route-4 | slice-so-5; top-pdn-1, ed234fc |
+| Channels between slices | at most 12 um | 10.84 um | check-area on top-route-5 |
 
 ## Running
 
@@ -115,12 +103,12 @@ steps that passed and failed.
 | `make ci` | everything CI runs, about 30 minutes with the mutants and coverage beside the slice flow |
 | `make test` | model tests, cell-list self-test and the function checks |
 | `make slice-place` | slice synthesis, floorplan, grid, scan, placement and picture |
-| `make slice-cts`, `slice-route`, `slice-gds`, `slice-views` | the slice's clock tree, routing, GDS, LEF and Liberty |
-| `make slice-eco` | repair on the routed slice into `eco.*` (outside the chain; its routing has not finished yet, see runs/slice_eco_1.rst) |
+| `make slice-cts`, `slice-route`, `slice-gds`, `slice-views` | the slice's clock tree, routing with the repair stage on the routed database, GDS, LEF and Liberty |
 | `make binner-place`, `binner-cts`, `binner-grt`, `binner-route`, `binner-gds` | the top's floorplan to GDS, on the slice views named by `SLICE_VIEWS` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the project's checks (hours, outside CI) |
 | `make checks`, `check-selftest` | the project's own checks (flat timing, clock insertion and skew, cell list, area, scan shift, scan-port structure, four-state reset), and each shown failing on a bad input |
-| `make views` | the hand-off views of both levels in `build/handoff` |
+| `make views` | the hand-off views of both levels in `build/handoff`, found from each level's sign-off run, with the cell-list report on every netlist and routed database |
+| `make top-views` | the top's LEF and Liberty at SS, TT and FF, one session a corner |
 | `make binner-synth` | top synthesis with the slices as black boxes |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make platform` | the yield-approved copy of the ASAP7 platform under `build/platform` |
@@ -147,3 +135,11 @@ for `make model`.
 | `signoff/` | `signoff` configurations, locked limits and the pending list |
 | `tests/cases/` | test inputs written by the project |
 | `runs/` | the run table, run records and layout pictures |
+
+## Release 1.0
+
+Release 1.0 has not been made. It is to be the commit of one `make signoff`
+run from a clean clone that rebuilds both levels, runs `signoff` on each and
+the project's own checks, and `make views` then writes the hand-off views from
+that run's databases. Until both levels sign off, the release goes on from the
+best routed databases, with the misses listed in `signoff/pending`.
