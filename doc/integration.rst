@@ -114,7 +114,9 @@ shift at 100 MHz.
 The specification limits the insertion delay from the ``core_clk`` port to any
 register to 595 ps and the skew to 100 ps. The setup unit and the rasterizer assume
 the same figures for their own registers on ``core_clk``. Within a slice the limits
-are 350 ps and 80 ps.
+are 350 ps and 80 ps, and the specification splits the 595 ps into 330 ps for the
+top's trunk to the slice clock pins and 255 ps inside a slice, with 60 ps of skew
+inside a slice.
 
 The port budgets of section 2.1 count from the mean clock arrival at the block's
 port registers, so a neighbour meets them when its own registers see the clock at
@@ -151,10 +153,13 @@ Skew inside a slice, registers only    70.6 ps              80 ps       sign-off
 Clock slew of the top at TT            41.3 ps              60 ps       sign-off, top-so-1
 =====================================  ===================  ==========  ==========================
 
-These figures will change. The trunk of run top-route-4 was widened to three times
-the minimum width in run top-grt-5, which brought the slice clock pins on the global
-routes from 328.9 to 383.0 ps down to 315.1 to 370.9 ps. That trunk has not been
-routed in detail or signed off.
+These figures will change. The slice was rebuilt with a clock tree of its own
+design, and sign-off of the rebuilt slice (run slice-so-5) reads a mean register
+arrival of 233.2 ps after the slice's clock pin at SS, 70.7 ps of register skew,
+32.2 ps of port skew and 29.7 ps of clock slew at TT. The top's balanced trunk
+reaches the eight slice clock pins at 302.9 to 306.7 ps on global routes (run
+top-route-5). That top has not been routed in detail, so the whole tree has not
+been measured.
 
 4. Resets
 =========
@@ -357,31 +362,34 @@ chip's memory compiler must supply their layout.
 9. What was run
 ===============
 
-Both levels ran the sign-off command whole in the func and shift modes, and neither
-is signed off. The verdicts are given below.
+Both levels ran the sign-off command whole in the func and shift modes. The
+slice is signed off; the top's last whole run is on the RTL and floorplan before
+the present ones. The verdicts are given below.
 
 ===========  ==================================  ===========================================
 Run          Database                            Verdict and open items
 ===========  ==================================  ===========================================
-slice-so-2   slice-route-2                       FAIL. Setup -49.3 ps at SS, hold -7.9 ps at
-                                                 FF, clock slew 95.2 ps at TT, one data slew
+slice-so-5   slice-route-3, repaired             PASS in both modes: setup +7.9 ps at SS,
+                                                 hold +7.6 ps at FF
 top-so-1     top-route-4, supply pins            FAIL. Hold -6.8 ps at FF (20 endpoints),
              connected                           slew on 211 pins, IR drop, 86 DRC width
                                                  markers on the clock trunk, 778 registers
                                                  unproved against the RTL, equivalence open
 ===========  ==================================  ===========================================
 
-The project's own checks ran on the outputs of both runs. The cell list is clean on
-all six netlists and databases, the scan chains shift, and the four-state reset
-simulation passes. Utilization (56.5% against 55%), the clock insertion and skew of
-section 3.2, and flat timing across the levels (setup -43.9 ps at SS inside the
-slices, hold -16.0 ps at FF) fail.
+The top of the present RTL (run top-route-5) reached global routing with +8.1 ps
+setup, +8.3 ps hold and 4 slew misses at SS, and its rtl and equivalence checks
+pass on its stitched netlist; it has not been routed in detail or signed off. The
+project's own checks ran on the rebuilt slice where they need no top: the cell
+list is clean, the four chains shift, and utilization fails at 53.18% of the core
+against 53%. Clock insertion across the levels and flat timing have not run on the
+rebuilt slice, since they need a routed top.
 
-``make views`` ran on the databases of these two runs and its cell-list report is
-clean on both levels (section 1). The following have not been run.
+``make views`` ran on the databases of runs slice-so-2 and top-so-1, and its
+cell-list report is clean on both levels (section 1). The following have not been run.
 
 - ``make signoff`` from a clean checkout. Its steps ran one by one.
-- Detailed routing and sign-off of the widened clock trunk of run top-grt-5.
+- Detailed routing and sign-off of the top of run top-route-5.
 - Any chip-level tool on the block's LEF, Liberty or SDC. The Liberty models were
   written on the flow's own extraction of the final database, and the SPEF files
   are sign-off's extraction of the same routing.
