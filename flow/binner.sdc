@@ -46,7 +46,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Block views are written without a driving cell, because the timing model
+# would otherwise count the driver into every arc of the clock ports.
+if {!([info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS))} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------------------

@@ -27,22 +27,13 @@ read_spef $build/final.spef
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
-# binner.sdc drives every input with a BUFx2, which the timing model would
-# count into every arc of the clock ports. set_driving_cell is stubbed out
-# while the SDC is read. A stub that is never called stops the stage,
-# because the SDC then drives its inputs in some other way.
-set ::driving_cells_skipped 0
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {
-  incr ::driving_cells_skipped
+# The SDC leaves out the driving cell under BLOCK_VIEWS, which would otherwise
+# be counted into every arc of the clock ports.
+if {!([info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS))} {
+  utl::error FLW 891 "Views must be written with BLOCK_VIEWS=1"
 }
 set ::clock_tree_built 1
 read_binner_constraints
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
-if {$::driving_cells_skipped == 0} {
-  utl::error FLW 891 "binner.sdc set no driving cell, so the stub in 8_views.tcl is stale"
-}
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------

@@ -228,7 +228,7 @@ $(BINNER_VIEWS_STAMP): binner-always
 	else \
 	  mkdir -p $(BINNER_VIEW_DIR)/logs && rm -f $@ && \
 	  for corner in slow typical fast; do \
-	    env $(BINNER_VIEW_ENV) BINNER_CORNER=$$corner openroad -no_init -exit -threads 4 \
+	    env $(BINNER_VIEW_ENV) BINNER_CORNER=$$corner BLOCK_VIEWS=1 openroad -no_init -exit -threads 4 \
 	      -log $(BINNER_VIEW_DIR)/logs/8_views_$$corner.log $(BINNER_FLOW)/8_views.tcl || exit 1; \
 	  done && \
 	  sha256sum $(BINNER_VIEW_INPUTS) > $@; \
