@@ -55,6 +55,12 @@ registers proved against the RTL, 2,504 of 2,504 slice inputs against
 synthesis), and the ir check on the routing of top-route-4 with the new grid
 reads 1.77% on VDD and 1.84% on VSS against 1.9% (runs/top_pdn_1.rst).
 
+The RTL changes moved the top's mutant draw, which CI's function checks use:
+its bench catches 25 of 30 against 26 (the slice's own draw passes). Of the five
+survivors two are equivalent, one needs 4.2 million words and two are masked or
+unreachable at the top's ports (specification, section 12.3). The miss stands
+in `signoff/pending`.
+
 Open items, each with its figure and run, stand in `signoff/pending`; the
 project's own checks are listed there under keys without a colon.
 
