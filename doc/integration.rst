@@ -322,7 +322,9 @@ must keep.
   height next to the spine.
 - The south pins stand on M5 at the mouths of the three lower channels, at a pitch
   of 0.144 um, and no other part of the south edge carries a pin. Each south port's
-  own buffer sits in the channel rows within 4 um of its pin.
+  own buffer sits in the channel rows within 4 um of its pin, and a second buffer in
+  the spine's lowest rows straight above it, so that every south net runs up its own
+  channel to the spine.
 
 The south pin groups are listed below, with x measured from the block's lower left
 corner.

@@ -739,8 +739,11 @@ the pin. Runs of up to 190 um are left without a repeater, because at SS a repea
 costs more than it saves on a shorter run. Each column buffer drives the two slice
 pins of its column and nothing else, so the eight leaves carry equal loads. The
 column's registers hang on a second buffer beside it, and a register tree that needs
-an earlier clock is fed from the root or centre net, which every pin shares. The
-trunk runs on M6 and M7 at three times the minimum width and twice the spacing, and
+an earlier clock is fed from the root or centre net, which every pin shares. A top
+clock gate whose registers lie in several columns is cloned once for each further
+column, and every gate then stands at the centre of its own registers, where its
+tree's root is built, so that the gate never drives a long wire to that root; the
+enable, a data net, takes the distance. The trunk runs on M6 and M7 at three times the minimum width and twice the spacing, and
 the router keeps it on M5 to M7.
 
 The stages of the trunk and their delays at SS on global routes are listed below.

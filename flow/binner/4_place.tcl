@@ -43,6 +43,58 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 863 "[llength $held] south port buffers held beside their pins"
 
+# Each south port's net also gets a head buffer in the spine's lowest rows,
+# straight above its pin, held there while the spine is placed. The net then
+# runs up its own channel to the head and along the spine from there, and the
+# repeaters of repair_design, laid on straight lines between placed pins,
+# stay in rows on that path. Without the head, a repeater on the line from a
+# spine register to a pin in another channel was legalised into the wrong
+# channel's mouth, and the routed net ran up one channel and down the next
+# (top-route-5 at global route: ahb_hrdata[5] 345.6 ps of slew at SS behind
+# a BUFx16f, against the 320 ps limit).
+set spine_bottom 0
+foreach slice [lrange [binner_slices] 0 3] {
+  set spine_bottom [expr {max($spine_bottom, [[$slice getBBox] yMax])}]
+}
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set spine_bottom [expr {int(ceil(double($spine_bottom) / $row_step)) * $row_step + [[$block getCoreArea] yMin] % $row_step}]
+set heads 0
+foreach buffer $held {
+  set port_net [[$buffer findITerm Y] getNet]
+  if {[llength [$port_net getBTerms]] == 1} {
+    # Output port: the head drives the port buffer
+    set net   [[$buffer findITerm A] getNet]
+    set loads [list [$buffer findITerm A]]
+  } else {
+    # Input port: the head takes every load of the port buffer
+    set net   $port_net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {[$net getSigType] ne "SIGNAL" || [llength $loads] == 0} {
+    continue
+  }
+  set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set x [expr {[lindex [$buffer getLocation] 0] / double([$block getDbUnitsPerMicron])}]
+  set y [expr {($spine_bottom + $row_step * ($heads % 4)) / double([$block getDbUnitsPerMicron])}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+    -location [list $x $y] -buffer_name "port_head_$heads" -net_name "port_head_net_$heads"
+  # insert_buffer may number the name it is given, so the head is found as
+  # the new driver of the first load
+  set head [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+  if {![string match "port_head_*" [$head getName]]} {
+    utl::error FLW 865 "No head buffer drives [[[lindex $loads 0] getInst] getName]"
+  }
+  $head setPlacementStatus FIRM
+  lappend held $head
+  incr heads
+}
+utl::info FLW 864 "$heads south port nets with a head buffer at the spine's edge"
+
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------

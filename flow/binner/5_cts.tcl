@@ -248,6 +248,32 @@ foreach net $gated_nets {
   }
 }
 utl::info FLW 878 "$clones clock gate clones, one for each further column of a gate's registers"
+
+# Every gate then stands at the centre of its registers, where the tree
+# builder puts the root of its tree. Left where the placer put it, next to
+# its enable logic, a gate drove the wire to that root alone (top-route-5 at
+# global route: u_broadcast.g_column[3]'s gate 350.7 ps of slew on GCLK at
+# SS). The enable, a data net, takes the distance instead.
+set moved 0
+foreach net $gated_nets {
+  set gate [[$net getFirstOutput] getInst]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count > 0 && [$gate getPlacementStatus] eq "PLACED"} {
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved
+  }
+}
+utl::info FLW 879 "$moved clock gates moved to the centre of their registers"
 detailed_placement
 
 # The tree builder clones a clock gate or tap whose loads spread widely and

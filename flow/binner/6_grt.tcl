@@ -50,6 +50,12 @@ report_binner_corners 6_grt
 # (GRT-0228) in the middle of the setup repair.
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
+# Hold is repaired 10 ps inside the limit. The top lost 13.5 ps of hold at FF
+# from the repaired global routes to its routed, extracted database in
+# top-route-4 (+6.7 to -6.8 ps, as sign-off read it in top-so-1), but a wider
+# margin stalls the repair: 25 ps put 8,727 endpoints under repair and 15 ps
+# 2,783, and neither repair had ended after 15 minutes (top-route-6), where
+# 10 ps took 315 endpoints and the whole stage 20 minutes.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
@@ -74,8 +80,81 @@ global_route \
   -congestion_iterations 50 \
   -congestion_report_file $reports/6_congestion_repaired.rpt \
   -verbose
-write_guides $build/6_route.guide
 estimate_parasitics -global_routing
+
+# ---------------------------------------------------------------------------
+# Drivers left over the slew limit
+# ---------------------------------------------------------------------------
+# The last global route can take a net on a longer way than the one the
+# second repair timed. A buffer or inverter left driving such a net over the
+# slew limit is given a drive at least four times as strong, in place, and
+# its nets are routed again (top-route-6 at global route: four INVx2 on the
+# column 3 broadcast bits, 337.6 to 341.3 ps at SS against 320).
+proc slew_violator_drivers {} {
+  set drivers {}
+  foreach corner {slow typical fast} {
+    tee -quiet -variable text [list report_check_types -scenes $corner -max_slew -violators -digits 3]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
+        continue
+      }
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      foreach driver $pin {
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {[lsearch -exact $drivers $cell] < 0} {
+          lappend drivers $cell
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(INV|BUF)x(\d+)(f?)(_ASAP7_75t_\w+)$} $master match base drive strong suffix]} {
+    return ""
+  }
+  set choices {}
+  foreach lib_cell [get_lib_cells ${base}x*$suffix] {
+    set name [get_name $lib_cell]
+    if {[regexp "^${base}x(\\d+)f?${suffix}\$" $name match size] && $size >= 4 * $drive} {
+      lappend choices [list $size $name]
+    }
+  }
+  if {[llength $choices] == 0} {
+    return ""
+  }
+  return [lindex [lsort -integer -index 0 $choices] 0 1]
+}
+
+set drivers [slew_violator_drivers]
+if {[llength $drivers] > 0} {
+  global_route -start_incremental
+  set resized 0
+  foreach cell $drivers {
+    set master [get_property [get_cells $cell] ref_name]
+    set stronger [stronger_master $master]
+    if {$stronger eq "" || [string match clkbuf_trunk_* $cell]} {
+      utl::warn FLW 894 "$cell ($master) drives a net over the slew limit and is left as it is"
+      continue
+    }
+    replace_cell $cell $stronger
+    utl::info FLW 895 "$cell $master -> $stronger"
+    incr resized
+  }
+  detailed_placement
+  if {[catch {check_placement -verbose} message]} {
+    utl::error FLW 896 "Placement is not legal after resizing: $message"
+  }
+  global_route -end_incremental -congestion_report_file $reports/6_congestion_resized.rpt
+  estimate_parasitics -global_routing
+  utl::info FLW 897 "$resized drivers over the slew limit resized"
+}
+
+write_guides $build/6_route.guide
 report_binner_corners 6_grt_repaired
 
 # ---------------------------------------------------------------------------

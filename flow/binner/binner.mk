@@ -58,8 +58,8 @@ BINNER_ENV      = PLATFORM_DIR=$(abspath $(APPROVED_PLATFORM)) BINNER_BUILD=$(ab
                   BINNER_SDC=$(BINNER_ROOT)/flow/binner.sdc BINNER_ROOT=$(BINNER_ROOT) \
                   SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
 BINNER_OPENROAD = env $(BINNER_ENV) openroad -no_init -exit -threads 4
-# Detailed routing is most of the top's run and runs alone, so it takes eight
-BINNER_ROUTE_OPENROAD = env $(BINNER_ENV) openroad -no_init -exit -threads 8
+# Detailed routing is most of the top's run and runs alone, so it takes twelve
+BINNER_ROUTE_OPENROAD = env $(BINNER_ENV) openroad -no_init -exit -threads 12
 
 .PHONY: binner-views binner-bumps binner-floorplan binner-place binner-cts binner-grt binner-route binner-gds binner-check \
         binner-picture binner-always
