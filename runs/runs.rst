@@ -43,6 +43,8 @@ slice-route-3     82c07ae*  repair      +10.2      0.0       +7.8    0         0
 top-route-5       82cc5a5   global rt.  +8.1       0.0       +8.3    0         --     det. rt. lost    `top_route_5.rst`_
 slice-so-3        7bd3b8a   sign-off    -16.4      --        -3.2    0         0      13,828 (54.5%)   `signoff_3.rst`_
 slice-so-5        b18deb7   sign-off    +7.9       0.0       +7.6    0         0      13,834 (54.5%)   `signoff_3.rst`_
+top-route-6       82b4a8f   global rt.  +8.1       0.0       +5.1    0         --     4,945 (spine)    `top_route_6.rst`_
+slice-route-4     82b4a8f*  repair      +10.2      0.0       +7.8    0         0      13,913 (55%)     `slice_route_4.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -69,3 +71,5 @@ slice-so-5        b18deb7   sign-off    +7.9       0.0       +7.6    0         0
 .. _slice_route_3.rst: slice_route_3.rst
 .. _top_route_5.rst: top_route_5.rst
 .. _signoff_3.rst: signoff_3.rst
+.. _top_route_6.rst: top_route_6.rst
+.. _slice_route_4.rst: slice_route_4.rst

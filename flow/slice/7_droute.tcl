@@ -31,31 +31,10 @@ detailed_route \
   -verbose 1
 
 # -----------------------------------------------------------------------------
-# Fill
+# Fill and extraction
 # -----------------------------------------------------------------------------
-# Each threshold flavour has its own implant, so every flavour needs fillers
 write_db $build/7_routed.odb
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-if {[catch {check_placement -verbose} message]} {
-  utl::error FLW 781 "Placement is not legal after fill: $message"
-}
-global_connect
-check_slice_supplies
-
-# The extractor drops the router's patches, so both are written first
-write_db  $build/droute.odb
-write_def $build/droute.def
-
-# -----------------------------------------------------------------------------
-# Extraction
-# -----------------------------------------------------------------------------
-# ASAP7 has one set of extraction rules, which both corners read
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/droute.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/droute.spef
-}
+finish_slice_route droute
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -9,13 +9,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. eco.tcl]
 
-read_slice_corners
-read_db $build/droute.odb
-set ::clock_tree_built 1
-read_slice_constraints
-set_slice_estimates
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
+read_routed_slice droute
 foreach corner {slow fast} {
   read_spef -corner $corner $build/droute.spef
 }
@@ -102,35 +96,12 @@ utl::info FLW 798 "$changed new or resized cells, $touched nets routed again"
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
 # -----------------------------------------------------------------------------
-# Detailed routing and fill
+# Detailed routing
 # -----------------------------------------------------------------------------
+# The router's markers are cleared by 7_eco_clean.tcl in a session of its own.
+# Routed again in this session, the nets of the 130 markers of slice-route-3
+# came back with the same 130 in each of three rounds (run slice-route-4); in
+# a new session from the written database they routed clean at once.
 eco_detailed_route $block $reports/7_eco_drc.rpt
-eco_clear_markers $block $reports/7_eco_drc.rpt
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-if {[catch {check_placement -verbose} message]} {
-  utl::error FLW 799 "Placement is not legal after fill: $message"
-}
-global_connect
-check_slice_supplies
-
-# The extractor drops the router's patches, so both are written first
-write_db  $build/final.odb
-write_def $build/final.def
-
-# -----------------------------------------------------------------------------
-# Extraction and reports
-# -----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
-
-report_slice_arrivals $reports/7_eco_arrivals.txt
-report_slice_clock
-report_slice_corners 7_eco
-report_design_area
-
-utl::info FLW 800 "[eco_drc_count $reports/7_eco_drc.rpt] routing violations after the repair"
+write_db $build/eco.odb
+utl::info FLW 800 "[eco_drc_count $reports/7_eco_drc.rpt] routing violations after the repair's detailed route"

@@ -109,3 +109,18 @@ proc report_slice_arrivals {file_name} {
   utl::info FLW 775 [format "Clock arrival %.1f to %.1f ps over %d sinks" \
     [lindex $all 0] [lindex $all end] [llength $all]]
 }
+
+# -----------------------------------------------------------------------------
+# A routed slice database with both corners, its constraints and a propagated
+# clock, as the repair stages read it
+# -----------------------------------------------------------------------------
+proc read_routed_slice {name} {
+  global build
+  read_slice_corners
+  read_db $build/$name.odb
+  set ::clock_tree_built 1
+  read_slice_constraints
+  set_slice_estimates
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}

@@ -144,8 +144,17 @@ $(SLICE_BUILD)/eco.md5: slice-always $(SLICE_BUILD)/droute.odb
 	$(call slice_checksum,$(SLICE_BUILD)/droute.odb $(SLICE_BUILD)/droute.spef $(SLICE_SDC) \
 	  $(SLICE_FLOW)/load.tcl $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/7_eco.tcl $(SLICE_ROOT)/flow/eco.tcl)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.md5
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.md5
 	time $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_eco.log $(SLICE_FLOW)/7_eco.tcl
+
+# Routing markers that the repair's router left, fill and extraction, in a
+# session of its own (see 7_eco_clean.tcl)
+$(SLICE_BUILD)/clean.md5: slice-always $(SLICE_BUILD)/eco.odb
+	$(call slice_checksum,$(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/reports/7_eco_drc.rpt $(SLICE_SDC) \
+	  $(SLICE_FLOW)/load.tcl $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/7_eco_clean.tcl $(SLICE_ROOT)/flow/eco.tcl)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/clean.md5
+	time $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_eco_clean.log $(SLICE_FLOW)/7_eco_clean.tcl
 
 $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/final.odb
 
