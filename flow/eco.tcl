@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl  Steps shared by the repair stages on routed databases of both levels
+# eco.tcl  Steps shared by the routing and repair stages of both levels
 # ---------------------------------------------------------------------------
 
 # Master of every instance, taken before the repair
@@ -138,5 +138,30 @@ proc eco_clear_markers {block drc_report} {
     }
     utl::info FLW 905 "Round $round: [eco_drc_count $drc_report] routing violations, $cleared nets routed again"
     eco_detailed_route $block $drc_report
+  }
+}
+
+# Fill, database and parasitics of a routed database: PATH.odb, PATH.def,
+# PATH.v when NETLIST is 1, and PATH.spef. Each threshold flavour has its own
+# implant, so every flavour needs fillers. SUPPLIES connects and checks the
+# supply pins after fill. The extractor drops the router's patches, so the
+# database and DEF are written before extraction. ASAP7 has one set of
+# extraction rules, which both corners read.
+proc finish_routed {path supplies netlist} {
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  if {[catch {check_placement -verbose} message]} {
+    utl::error FLW 907 "Placement is not legal after fill: $message"
+  }
+  uplevel #0 $supplies
+  write_db  $path.odb
+  write_def $path.def
+  if {$netlist} {
+    write_verilog $path.v
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $path.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $path.spef
   }
 }

@@ -79,3 +79,31 @@ Top register mean (ps)    556.6            553.6
 Slew misses SS/TT/FF      4 / 1 / 1        0 / 0 / 0
 Overflow                  0                0
 ========================  ===============  ===============
+
+3. Detailed routing
+===================
+
+Detailed routing ran at 12 threads (``7_route.tcl``, now writing droute.*)
+in 51 minutes, with a peak of 15.2 GB, and ended without a violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0886] 0 routing violations after detailed routing
+
+On the flow's own extraction setup rose to +32.2 ps at SS, but hold at FF
+fell from +5.1 ps on the global routes to -29.2 ps (105 endpoints, TNS
+-1.11 ns): 72 in the u_prim_in entries, 21 more in u_prim_in, 6 in the
+broadcast stages, 4 in the release minimum. The worst path, a scan-shift
+link inside the release minimum (report_seq[180] to report_seq[168] SI), is
+clocked from two register trees 86 ps apart at FF: the launch tree of
+column 1 is fed through five BUFx4 delay buffers from the centre net, the
+capture tree of column 2 from its trunk tap, and the capture's leaf buffer
+(clkbuf_leaf_10 of column 2) takes 51.3 ps against about 19 ps for its
+neighbours. The delay buffers balance the trees at SS, where 5_cts.tcl
+measures them; at FF buffers speed up more than wires, so trees fed through
+delay chains come early. The top therefore gets a hold repair on the routed
+database, as the slice does: 8_eco.tcl (hold margin 10 ps) and
+8_eco_clean.tcl in a session of its own.
+
+    [INFO RSZ-0046] Found 472 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO FLW-0888] 470 new or resized cells, 913 nets routed again

@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
-# 7_route.tcl  Detailed routing on M2 to M7, fill and extraction
+# 7_route.tcl  Detailed routing on M2 to M7, fill and extraction (droute.*)
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] .. eco.tcl]
 
 read_binner_corners
 read_db $build/6_grt.odb
@@ -25,32 +26,11 @@ detailed_route \
   -verbose 1
 
 # ---------------------------------------------------------------------------
-# Fill
+# Fill and extraction
 # ---------------------------------------------------------------------------
-# Each threshold flavour has its own implant, so every flavour needs fillers
+# The routed database is droute.*; 8_eco.tcl repairs it into final.*.
 write_db $build/7_routed.odb
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-if {[catch {check_placement -verbose} message]} {
-  utl::error FLW 885 "Placement is not legal after fill: $message"
-}
-connect_binner_supplies
-check_binner_supplies
-
-# The extractor drops the router's patches, so both are written first
-write_db  $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-
-# ---------------------------------------------------------------------------
-# Extraction
-# ---------------------------------------------------------------------------
-# ASAP7 has one set of extraction rules, which both corners read
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+finish_binner_route droute
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -147,12 +147,30 @@ $(BINNER_BUILD)/6_grt.odb: $(BINNER_BUILD)/grt.md5
 
 $(BINNER_BUILD)/route.md5: binner-always $(BINNER_BUILD)/6_grt.odb
 	$(call binner_checksum,$(BINNER_BUILD)/6_grt.odb flow/binner.sdc \
-	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/7_route.tcl)
+	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/7_route.tcl $(BINNER_ROOT)/flow/eco.tcl)
 
-$(BINNER_BUILD)/final.odb: $(BINNER_BUILD)/route.md5
+$(BINNER_BUILD)/droute.odb: $(BINNER_BUILD)/route.md5
 	$(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/7_route.log $(BINNER_FLOW)/7_route.tcl
 
-$(BINNER_BUILD)/final.def $(BINNER_BUILD)/final.spef: $(BINNER_BUILD)/final.odb
+$(BINNER_BUILD)/droute.spef: $(BINNER_BUILD)/droute.odb
+
+# Hold repair on the routed top, then the router's markers, fill and
+# extraction in a session of their own
+$(BINNER_BUILD)/eco.md5: binner-always $(BINNER_BUILD)/droute.odb
+	$(call binner_checksum,$(BINNER_BUILD)/droute.odb $(BINNER_BUILD)/droute.spef flow/binner.sdc \
+	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_eco.tcl $(BINNER_ROOT)/flow/eco.tcl)
+
+$(BINNER_BUILD)/eco.odb: $(BINNER_BUILD)/eco.md5
+	$(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/8_eco.log $(BINNER_FLOW)/8_eco.tcl
+
+$(BINNER_BUILD)/clean.md5: binner-always $(BINNER_BUILD)/eco.odb
+	$(call binner_checksum,$(BINNER_BUILD)/eco.odb $(BINNER_BUILD)/reports/8_eco_drc.rpt flow/binner.sdc \
+	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_eco_clean.tcl $(BINNER_ROOT)/flow/eco.tcl)
+
+$(BINNER_BUILD)/final.odb: $(BINNER_BUILD)/clean.md5
+	$(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/8_eco_clean.log $(BINNER_FLOW)/8_eco_clean.tcl
+
+$(BINNER_BUILD)/final.def $(BINNER_BUILD)/final.spef $(BINNER_BUILD)/final.v: $(BINNER_BUILD)/final.odb
 
 binner-grt: $(BINNER_BUILD)/6_grt.odb
 

@@ -228,3 +228,22 @@ proc report_binner_corners {stage} {
   report_tns -max -digits 1
   report_tns -min -digits 1
 }
+
+# ---------------------------------------------------------------------------
+# Routed top: reading it, and its fill, database, netlist and parasitics
+# ---------------------------------------------------------------------------
+# A routed database with both corners and the constraints of a built tree
+proc read_routed_binner {name} {
+  global build
+  read_binner_corners
+  read_db $build/$name.odb
+  set ::clock_tree_built 1
+  read_binner_constraints
+  set_binner_estimates
+}
+
+# Writes NAME.odb, .def, .v and .spef
+proc finish_binner_route {name} {
+  global build
+  finish_routed $build/$name {connect_binner_supplies; check_binner_supplies} 1
+}

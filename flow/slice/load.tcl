@@ -139,26 +139,9 @@ proc in_synchronizer {inst_name} {
 }
 
 # -----------------------------------------------------------------------------
-# Fill, database and parasitics of a routed slice
+# Fill, database and parasitics of a routed slice: NAME.odb, .def and .spef
 # -----------------------------------------------------------------------------
-# Each threshold flavour has its own implant, so every flavour needs fillers.
-# The extractor drops the router's patches, so the database and DEF are
-# written before extraction. ASAP7 has one set of extraction rules, which both
-# corners read. Writes NAME.odb, NAME.def and NAME.spef in the build folder.
 proc finish_slice_route {name} {
   global build
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  if {[catch {check_placement -verbose} message]} {
-    utl::error FLW 781 "Placement is not legal after fill: $message"
-  }
-  global_connect
-  check_slice_supplies
-  write_db  $build/$name.odb
-  write_def $build/$name.def
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$name.spef
-  }
+  finish_routed $build/$name {global_connect; check_slice_supplies} 0
 }

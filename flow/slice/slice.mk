@@ -131,7 +131,7 @@ $(SLICE_BUILD)/6_grt.odb: $(SLICE_BUILD)/route.md5
 
 $(SLICE_BUILD)/droute.md5: slice-always $(SLICE_BUILD)/6_grt.odb
 	$(call slice_checksum,$(SLICE_BUILD)/6_grt.odb $(SLICE_SDC) $(SLICE_FLOW)/load.tcl \
-	  $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/7_droute.tcl)
+	  $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/7_droute.tcl $(SLICE_ROOT)/flow/eco.tcl)
 
 $(SLICE_BUILD)/droute.odb: $(SLICE_BUILD)/droute.md5
 	time $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/7_droute.log $(SLICE_FLOW)/7_droute.tcl
