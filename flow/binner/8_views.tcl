@@ -30,7 +30,7 @@ read_spef $build/final.spef
 # The SDC leaves out the driving cell under BLOCK_VIEWS, which would otherwise
 # be counted into every arc of the clock ports.
 if {!([info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS))} {
-  utl::error FLW 891 "Views must be written with BLOCK_VIEWS=1"
+  utl::error FLW 908 "Views must be written with BLOCK_VIEWS=1"
 }
 set ::clock_tree_built 1
 read_binner_constraints

@@ -28,7 +28,7 @@ read_db $::env(SLICE_DB)
 
 # Constraints without a driving cell
 if {!([info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS))} {
-  utl::error FLW 801 "Slice views must be written with BLOCK_VIEWS=1"
+  utl::error FLW 909 "Slice views must be written with BLOCK_VIEWS=1"
 }
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
