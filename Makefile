@@ -78,30 +78,48 @@ clean:
 # slice first, and then the project's own checks. Every step runs even when
 # an earlier one fails, with its output in a log of its own, and the summary
 # gives each step's result and time. The top is built on the slice's own
-# views, never on the interim ones.
+# views, never on the interim ones. The slice's sign-off needs only the
+# slice, so it runs beside the top's build (binner-gds), which reads only the
+# slice's views and GDS; the top's sign-off waits for both.
 SIGNOFF_STEPS  = slice-gds slice-views signoff-slice binner-gds signoff-top $(CHECK_TARGETS)
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
+# Cores for each sign-off run: the slice's shares the machine with the top's
+# detailed route (12 threads)
+SIGNOFF_JOBS  ?= 6
 
 .PHONY: signoff-slice signoff-top
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/summary.txt
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step  (log $(SIGNOFF_LOGS)/$$step.log)"; \
+	@rm -f $(SIGNOFF_LOGS)/summary.txt $(SIGNOFF_LOGS)/*.result
+	@step() { \
+	  echo "=== $$1  (log $(SIGNOFF_LOGS)/$$1.log)"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step SLICE_VIEWS=$(BUILD)/binner_slice \
-	       > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$1 SLICE_VIEWS=$(BUILD)/binner_slice \
+	       > $(SIGNOFF_LOGS)/$$1.log 2>&1; then \
 	    status=passed; \
 	  else \
-	    status=FAILED; failed=$$((failed + 1)); \
-	    tail -n 15 $(SIGNOFF_LOGS)/$$step.log; \
+	    status=FAILED; \
+	    tail -n 15 $(SIGNOFF_LOGS)/$$1.log; \
 	  fi; \
 	  minutes=$$(( ($$(date +%s) - start + 59) / 60 )); \
-	  printf "%-18s %-7s %5d min  %s\n" $$step $$status $$minutes \
-	    "$$(grep -h -E '^SIGNOFF |^[a-z_]+ .*(PASS|FAIL)' $(SIGNOFF_LOGS)/$$step.log | tail -n 1)" \
-	    >> $(SIGNOFF_LOGS)/summary.txt; \
+	  printf "%-18s %-7s %5d min  %s\n" $$1 $$status $$minutes \
+	    "$$(grep -h -E '^SIGNOFF |^[a-z_]+ .*(PASS|FAIL)' $(SIGNOFF_LOGS)/$$1.log | tail -n 1)" \
+	    > $(SIGNOFF_LOGS)/$$1.result; \
+	  test $$status = passed; \
+	}; \
+	step slice-gds; \
+	step slice-views; \
+	step signoff-slice & \
+	step binner-gds; \
+	wait; \
+	for name in signoff-top $(CHECK_TARGETS); do \
+	  step $$name; \
+	done; \
+	failed=0; \
+	for name in $(SIGNOFF_STEPS); do \
+	  cat $(SIGNOFF_LOGS)/$$name.result >> $(SIGNOFF_LOGS)/summary.txt; \
+	  grep -q ' passed ' $(SIGNOFF_LOGS)/$$name.result || failed=$$((failed + 1)); \
 	done; \
 	echo "=== summary"; \
 	cat $(SIGNOFF_LOGS)/summary.txt; \
@@ -109,10 +127,10 @@ signoff:
 	test $$failed -eq 0
 
 signoff-slice:
-	$(SIGNOFF) run signoff/binner_slice.toml --out $(BUILD)/signoff_slice
+	$(SIGNOFF) run signoff/binner_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_slice
 
 signoff-top:
-	$(SIGNOFF) run signoff/binner.toml --out $(BUILD)/signoff_top
+	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_top
 
 # -----------------------------------------------------------------------------
 # Hand-off views
