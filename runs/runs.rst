@@ -45,6 +45,10 @@ slice-so-3        7bd3b8a   sign-off    -16.4      --        -3.2    0         0
 slice-so-5        b18deb7   sign-off    +7.9       0.0       +7.6    0         0      13,834 (54.5%)   `signoff_3.rst`_
 top-route-6       82b4a8f   global rt.  +8.1       0.0       +5.1    0         --     4,945 (spine)    `top_route_6.rst`_
 slice-route-4     82b4a8f*  repair      +10.2      0.0       +7.8    0         0      13,913 (55%)     `slice_route_4.rst`_
+top-so-2          7f29980*  sign-off    met        0.0       -29.2   0         --     stopped          `signoff_4.rst`_
+slice-route-5     7745fd0   repair      +10.2      0.0       +7.8    0         0      13,913 (55%)     `slice_route_5.rst`_
+slice-so-6        d5fb402   sign-off    +7.9       0.0       +7.6    0         0      13,834 (54.5%)   `signoff_4.rst`_
+top-route-7       d5fb402*  det. rt.    +32.2      0.0       -29.2   0         0      repair open      `top_route_7.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -73,3 +77,6 @@ slice-route-4     82b4a8f*  repair      +10.2      0.0       +7.8    0         0
 .. _signoff_3.rst: signoff_3.rst
 .. _top_route_6.rst: top_route_6.rst
 .. _slice_route_4.rst: slice_route_4.rst
+.. _signoff_4.rst: signoff_4.rst
+.. _slice_route_5.rst: slice_route_5.rst
+.. _top_route_7.rst: top_route_7.rst

@@ -61,7 +61,7 @@ BINNER_OPENROAD = env $(BINNER_ENV) openroad -no_init -exit -threads 4
 # Detailed routing is most of the top's run and runs alone, so it takes twelve
 BINNER_ROUTE_OPENROAD = env $(BINNER_ENV) openroad -no_init -exit -threads 12
 
-.PHONY: binner-views binner-bumps binner-floorplan binner-place binner-cts binner-grt binner-route binner-gds binner-check \
+.PHONY: binner-trunk-trial binner-trunk-report binner-views binner-bumps binner-floorplan binner-place binner-cts binner-grt binner-route binner-gds binner-check \
         binner-picture binner-always
 binner-always:
 
@@ -181,6 +181,17 @@ binner-picture: $(BINNER_BUILD)/final.odb $(BINNER_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/picture.log $(BINNER_FLOW)/picture.tcl
 
 # Floorplan and scan targets on the placed top
+# Trunk arrivals on one database, for comparing estimated and routed wires
+# (trunk_report.tcl)
+TRUNK_DB ?= droute
+binner-trunk-report:
+	TRUNK_DB=$(TRUNK_DB) TRUNK_OUT=$(abspath $(BINNER_BUILD))/reports/trunk_$(TRUNK_DB).txt \
+	  $(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/trunk_$(TRUNK_DB).log $(BINNER_FLOW)/trunk_report.tcl
+
+# The trunk routed again at the layers' own spacing (trunk_spacing_trial.tcl)
+binner-trunk-trial:
+	$(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/trunk_trial.log $(BINNER_FLOW)/trunk_spacing_trial.tcl
+
 binner-check: $(BINNER_BUILD)/placed.odb
 	$(BINNER_OPENROAD) $(BINNER_FLOW)/check_floorplan.tcl
 

@@ -1,0 +1,120 @@
+=================================================================
+top-route-7: the top from an empty build, repair on the routed top
+=================================================================
+
+The build folder was empty: the top was built with ``make binner-route
+SLICE_VIEWS=build/binner_slice`` at commit d5fb402 on the views of
+slice-route-5 (the slice signed off in slice-so-6), at the stages' pinned
+thread counts (4, and 12 for detailed routing). The stages through detailed
+routing are those of top-route-6; the repair on the routed top is new
+(7745fd0): 8_eco.tcl repairs slew and hold and routes the touched nets,
+8_eco_clean.tcl clears the router's markers in a session of its own.
+
+1. Synthesis to detailed routing
+================================
+
+Every figure up to the routed database equals top-route-6's, so the top's
+stages repeat exactly from an empty build:
+
+========================  ==========  =============================================
+Stage                     Wall time   Result
+========================  ==========  =============================================
+Synthesis                 1 min       --
+Floorplan, grid, scan     2 min       --
+Placement                 16 min      head buffers above the south pins
+Clock tree                9 min       slice pins 311 ps, 38 trees 523 to 581 ps,
+                                      137 delay buffers
+Global route              11 min      no overflow; slice pins 300.6 to 302.1 ps,
+                                      7,245 registers at 553.6 ps mean; 4 drivers
+                                      resized for slew; 0/0/0 slew misses
+Detailed route            60 min      0 violations (peak 15.2 GB); hold -29.2 ps
+                                      at FF on the extraction (TNS -1.11 ns)
+Repair (8_eco.tcl)        35 min      142 markers left by the incremental router
+Markers, fill, extraction see 3       --
+========================  ==========  =============================================
+
+2. Repair on the routed top (8_eco.tcl)
+=======================================
+
+::
+
+    [INFO RSZ-0034] Found 115 slew violations.
+    [INFO RSZ-0039] Resized 13 instances.
+    [INFO RSZ-0038] Inserted 47 buffers in 110 nets.
+    [INFO RSZ-0046] Found 472 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 498 hold buffers.
+    [INFO FLW-0888] 558 new or resized cells, 1075 nets routed again
+    [WARNING FLW-0903] Attempt 1: u_broadcast.g_column\[2\].stage_data\[141\]$_DFF_P_/SE has no access point, net net4811 routed again
+    [INFO FLW-0890] 142 routing violations after the repair's detailed route
+
+3. The router's markers (8_eco_clean.tcl)
+=========================================
+
+Unlike the slice's 130 markers, which a new session cleared at once, the
+top's did not clear. The first round took the wires off the 110 nets named
+in the 142 markers and ended at 268, where the router stayed for its last
+sixteen iterations::
+
+    [INFO FLW-0905] Round 1: 142 routing violations, 110 nets routed again
+    [WARNING FLW-0903] Attempt 1: u_release_min.report_seq\[134\]$_DFF_P_/SE has no access point, net net13672 routed again
+    [INFO DRT-0199]   Number of violations = 268.
+    [INFO FLW-0905] Round 2: 268 routing violations, 94 nets routed again
+
+Of the 268, 113 are shorts, 93 end-of-line keep-outs, 34 metal spacing and
+26 end-of-line spacing. 152 of them name port_head_net_123667 and 37
+port_head_net_122666: the nets from the head buffers port_head_123685 and
+port_head_122684 (BUFx4 in the spine's lowest row, y = 150.9 and 150.7 um)
+down to the output buffers output554 and output553 at the die's south edge
+(y = 1.4 and 1.6 um), both in the channel at x = 179.2 um. The two nets
+share one M3 track there (x = 179.136 to 179.154 um) and short every 4 um
+from y = 4 to 52 um and beyond. These are the two longest of the south
+output nets that the slew repair worked on (150 um without a buffer in the
+channel).
+
+The stage was in its second round when this record was written.
+
+4. The trunk on routed wires
+============================
+
+top-so-2 found the slice clock pins at 384.9 to 403.4 ps on the routed
+wires of top-route-6 against 300.6 to 302.1 ps on its global routes. A new
+diagnostic, ``make binner-trunk-report TRUNK_DB=6_grt`` and ``TRUNK_DB=droute``
+(flow/binner/trunk_report.tcl), lists every trunk buffer's arrivals at SS on
+both; the routed database here is identical to top-route-6's:
+
+==================================  =============  =============
+Trunk segment (SS, max rise)        Global routes  Routed
+==================================  =============  =============
+Root buffer, cell                   34.9 ps        30.4 ps
+Wire to the repeater (182 um)       16.5 ps        32.9 ps
+Repeater, cell                      43.3 ps        46.6 ps
+Wire to the centre buffer           15.8 ps        45.9 ps
+Centre buffer, cell                 49.2 ps        55.6 ps
+Wire to the pair buffer 0 / 1       24.3 / 23.4    59.8 / 46.6 ps
+Pair buffer, cell                   52.4 ps        59.3 / 55.8 ps
+Wire to the column buffers          10.5 ps        19.2 / 18.9 ps
+Column buffer, cell                 38.3 ps        40.2 to 41.1 ps
+Slice clock pins                    300.6-302.1    384.6-403.2 ps
+==================================  =============  =============
+
+The cells add 3 to 7 ps each; the long wires take two to three times their
+estimate, and the spread between the columns (18 ps) comes from the two
+pair runs. The routed DEF shows why: along the spine the trunk (rule
+clock_trunk: 96 nm wide on M6 and M7 with 64 nm spacing) leaves M6 about
+every 11.67 um, at each M7 supply strap, and passes under it on M5 and M4,
+with four vias a crossing. Each M7 strap of the top grid reaches the M2
+rails through a via stack on every rail row (add_pdn_connect M2 to M7 in
+2_pdn.tcl), and the stack's M6 pads, 54 nm tall and 522 nm wide, stand
+every 0.27 um, which leaves 216 nm between them. The trunk's wire with its
+spacing on both sides needs 96 + 2 x 64 = 224 nm, so it cannot pass on M6;
+a wire at the layer's own spacing needs 160 nm and can. The extracted
+resistance of the root's run is 3.38 kOhm, against about 0.72 kOhm for
+182 um of M6 at three times the width. The global router does not see the
+pads, so the estimate assumed a straight M6 run.
+
+The trial ``make binner-trunk-trial`` (flow/binner/trunk_spacing_trial.tcl)
+sets the rule's M6 and M7 spacing to the layers' minimum on the routed
+database, takes the wires off the 150 nets with the rule and routes them
+again.
+
+The trial was routing when this record was written.

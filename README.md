@@ -20,9 +20,11 @@ runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 ## Status
 
 The design is **not signed off**. The slice passes `signoff run` (run
-slice-so-5), but the top has no whole run on the present RTL, some of the
-project's own checks fail or have not run on the new databases, `make signoff`
-has not been run from a clean clone, and release 1.0 has not been made.
+slice-so-6, on a slice rebuilt from an empty build folder), but the top has no
+whole sign-off run on a repaired database, its clock insertion misses the
+specification after three attempts, some of the project's own checks have not
+run on the present databases, `make signoff` has not been run from a clean
+clone, and release 1.0 has not been made.
 
 The RTL changed after the freeze at e350278, each change with a report behind
 it: the slice's port registers lost their reset and the live tracker picks the
@@ -31,29 +33,45 @@ through the slices in the RTL and two pairs of equal registers are kept apart
 (a644596, equiv and rtl), `ahb_hreadyout` comes from one register, and a new
 bench check catches a live-tracker mutant (b18deb7).
 
-Slice. Run slice-route-3 rebuilt the slice on that RTL with a clock tree built
-by hand, scan chains stitched leaf by leaf and a repair stage on the routed
-database (runs/slice_route_3.rst). It was signed off in run slice-so-5 (commit
-b18deb7): **SIGNOFF PASS** at the slice level, in the func and shift modes,
-with +7.9 ps setup at SS, +7.6 ps hold at FF, clock slew 29.7 ps at TT, static
-IR drop 0.32% and no DRC marker (runs/signoff_3.rst). The signed-off database
-is the repaired one, built in build/binner_slice_eco; the repair stage's last
-step (routing again the nets of 130 markers the incremental router left) ran
-as a session of its own there and is now part of 7_eco.tcl, which has not yet
-run in one piece. The project's area check still fails by 0.18 points: the
+Slice. Run slice-route-5 built the slice from an empty build folder with the
+committed stages (commit 7745fd0) in 101 minutes at 8 threads: synthesis,
+floorplan, scan, placement, a clock tree built by hand, routing, and the repair
+on the routed database in two sessions (7_eco.tcl, then 7_eco_clean.tcl, which
+clears the incremental router's 130 markers). Every figure repeats those of
+slice-route-3 and slice-route-4 (runs/slice_route_5.rst). It was signed off in
+run slice-so-6 (commit d5fb402): **SIGNOFF PASS** at the slice level, in the
+func and shift modes, 29 groups passed, with +7.9 ps setup at SS, +7.6 ps hold
+at FF, clock slew 29.7 ps at TT, static IR drop 0.32% and no DRC marker
+(runs/signoff_4.rst). The project's area check still fails by 0.18 points: the
 placement input fills 53.18% of the core against 53% (54.51% routed).
 
-Top. Run top-route-5 rebuilt the top on the new RTL with the power grid of
-top-pdn-1, the balanced trunk and the south pins at the lower channels. It
-reached global routing without overflow at +8.1 ps setup and +8.3 ps hold,
-slice clock pins at 302.9 to 306.7 ps and 4 slew misses at SS, but its
-detailed routing was killed for memory (runs/top_route_5.rst). The
-top's newest whole sign-off run is therefore still top-so-1, on the RTL and
-floorplan before these changes (runs/signoff_2.rst). On the new RTL, the
-top's rtl and equiv checks pass on its stitched netlist (7,410 of 7,410
-registers proved against the RTL, 2,504 of 2,504 slice inputs against
-synthesis), and the ir check on the routing of top-route-4 with the new grid
-reads 1.77% on VDD and 1.84% on VSS against 1.9% (runs/top_pdn_1.rst).
+Top. Run top-route-7 built the top from an empty build folder on the views of
+slice-route-5 (commit d5fb402). Through detailed routing it repeats top-route-6
+figure by figure: global routing without overflow at +8.1 ps setup and +5.1 ps
+hold at FF, slice clock pins at 300.6 to 302.1 ps, no slew miss; detailed
+routing in 60 minutes at 12 threads with no violation, after which the flow's
+extraction reads +32.2 ps setup at SS and -29.2 ps hold at FF. The repair on
+the routed top (commit 7745fd0: slew, then hold at 10 ps margin, then the
+router's markers in a new session) put 47 buffers on 110 nets, resized 13
+drivers and added 498 hold buffers, but its markers did not clear: 142 became
+268, most of them two south output nets sharing one M3 track in a channel
+(runs/top_route_7.rst). The top therefore has no repaired database yet.
+
+The unrepaired routed top of top-route-6 was judged by a whole sign-off run,
+top-so-2, which the machine's shutdown stopped before drc, mutants and levels
+reported (runs/signoff_4.rst). Lock, size, structure, design, coverage, bench,
+rtl, equiv, placement, grid, gatesim, parasitics, corners, power, macros,
+exceptions, constrained, clocks, sdc, lvs and routing passed; the static IR
+drop was 1.77% on VDD and 1.84% on VSS against 1.9%; crossings failed on the
+scan inputs into slice chains, which a crossing entry now covers (88488c4);
+slew (24 pins at SS, 54 at FF) and hold (-29.2 ps at FF) were open, which the
+repair stage is for. The project's clock check on that run read 686.7 ps from
+the core port against 595 ps, with the slice clock pins at 384.9 to 403.4 ps
+against 300.6 to 302.1 ps on global routes. top-route-7 found the cause: the
+trunk's rule (three times the width and twice the spacing on M6) does not fit
+between the M6 pads of the grid's via stacks, so the trunk drops to M4 under
+every M7 supply strap and its long runs take two to three times their
+estimated delay. The rule at the layers' own spacing is the next attempt.
 
 The RTL changes moved the top's mutant draw, which CI's function checks use:
 its bench catches 25 of 30 against 26 (the slice's own draw passes). Of the five
@@ -72,25 +90,25 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.25 ns | setup +7.9 ps at SS, hold +7.6 ps at FF (sign-off, both modes) | slice-so-5, b18deb7 |
-| Core clock, top | 1.25 ns | global route: setup +8.1 ps at SS, hold +8.3 ps at FF; last whole run: setup +47.2 ps, hold -6.8 ps at FF | top-route-5, 82cc5a5; top-so-1, 175068d |
+| Core clock, slice | 1.25 ns | setup +7.9 ps at SS, hold +7.6 ps at FF (sign-off, both modes) | slice-so-6, d5fb402 |
+| Core clock, top | 1.25 ns | routed, before repair: setup +32.2 ps at SS, hold -29.2 ps at FF (flow extraction); sign-off before repair: setup met, hold -29.2 ps at FF and -8.9 ps at TT (open) | top-route-7, d5fb402; top-so-2, 7f29980* |
 | Fabric clock | 2.5 ns | setup and hold met at every corner | top-so-1, 175068d |
-| Slice cells | 26,000 planned, 52,000 ceiling | 39,918 synthesized, 42,476 placed (LANES = 2) | slice-so-5, b18deb7 |
+| Slice cells | 26,000 planned, 52,000 ceiling | 39,918 synthesized, 42,476 placed (LANES = 2) | slice-so-6, d5fb402 |
 | Top cells | 12,000 planned | 24,171 synthesized, slices as black boxes (sign-off's size check passed on 24,162 in top-so-1) | top-route-5, a644596 |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
-| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | slice-so-5, b18deb7 |
+| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | slice-so-6, d5fb402 |
 | Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | top-route-5, a644596 |
-| Slice utilization | 53% of the core at placement | 53.18% (placement input), 54.51% routed (open) | check-area on slice-route-3 |
+| Slice utilization | 53% of the core at placement | 53.18% (placement input), 54.51% routed (open) | check-area on slice-route-3, which slice-route-5 repeats |
 | SLVT share per level | at most 35% | slice 17.1%, top 4.2% of cells | check-area on slice-route-3 and top-route-5 (global route) |
-| `prim_rate_pct` | at least 95 | 100 | slice-so-5, b18deb7 |
-| `append_rate_pct` | at least 95 | 100 | slice-so-5, b18deb7 |
-| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | slice-so-5, b18deb7 |
-| `flush_latency_cycles` | at most 17 | 9 | slice-so-5, b18deb7 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-5, b18deb7; function checks, b18deb7 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches (slice) | slice-so-5, b18deb7 |
-| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | slice: registers at a mean of 233.2 ps after the slice pin, skew 70.7 ps (sign-off); trunk: slice pins at 302.9 to 306.7 ps on global routes; whole tree not yet measured (open) | slice-so-5; top-route-5 |
-| Clock skew | 100 ps overall, 60 ps in a slice | 70.7 ps over the slice's registers (sign-off), 3.7 ps between slice pins (global route) (open) | slice-so-5; top-route-5 |
-| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.77% VDD, 1.84% VSS with the new grid on the routing of top-route-4 | slice-so-5; top-pdn-1, ed234fc |
+| `prim_rate_pct` | at least 95 | 100 | slice-so-6, d5fb402 |
+| `append_rate_pct` | at least 95 | 100 | slice-so-6, d5fb402 |
+| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | slice-so-6, d5fb402 |
+| `flush_latency_cycles` | at most 17 | 9 | slice-so-6, d5fb402 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-6, d5fb402; function checks, b18deb7 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches (slice) | slice-so-6, d5fb402 |
+| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 686.7 ps from the core port: slice clock pins at 384.9 to 403.4 ps on routed wires, 283.5 ps inside the slice; slice registers at a mean of 233.2 ps after the slice pin (open after three attempts, see Status) | check-clock on top-so-2, 7f29980*; slice-so-6 |
+| Clock skew | 100 ps overall, 60 ps in a slice | 96.3 ps overall; 70.7 ps over the slice's registers (open) | check-clock on top-so-2, 7f29980*; slice-so-6 |
+| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.77% VDD, 1.84% VSS | slice-so-6; top-so-2 (ir group), 7f29980* |
 | Channels between slices | at most 12 um | 10.84 um | check-area on top-route-5 |
 
 ## Running
@@ -116,6 +134,7 @@ steps that passed and failed.
 | `make views` | the hand-off views of both levels in `build/handoff`, found from each level's sign-off run, with the cell-list report on every netlist and routed database |
 | `make top-views` | the top's LEF and Liberty at SS, TT and FF, one session a corner |
 | `make binner-synth` | top synthesis with the slices as black boxes |
+| `make binner-trunk-report TRUNK_DB=6_grt` (or `droute`), `binner-trunk-trial` | diagnostics of the top's clock trunk: arrivals stage by stage on global or routed wires, and the trunk routed again at the layers' own spacing |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make platform` | the yield-approved copy of the ASAP7 platform under `build/platform` |
 
