@@ -100,21 +100,39 @@ Slice clock pins                    300.6-302.1    384.6-403.2 ps
 The cells add 3 to 7 ps each; the long wires take two to three times their
 estimate, and the spread between the columns (18 ps) comes from the two
 pair runs. The routed DEF shows why: along the spine the trunk (rule
-clock_trunk: 96 nm wide on M6 and M7 with 64 nm spacing) leaves M6 about
-every 11.67 um, at each M7 supply strap, and passes under it on M5 and M4,
-with four vias a crossing. Each M7 strap of the top grid reaches the M2
-rails through a via stack on every rail row (add_pdn_connect M2 to M7 in
-2_pdn.tcl), and the stack's M6 pads, 54 nm tall and 522 nm wide, stand
-every 0.27 um, which leaves 216 nm between them. The trunk's wire with its
-spacing on both sides needs 96 + 2 x 64 = 224 nm, so it cannot pass on M6;
-a wire at the layer's own spacing needs 160 nm and can. The extracted
+clock_trunk: 96 nm wide on M6 and M7) leaves M6 about every 11.67 um, at
+each M7 supply strap, and passes under it on M5 and M4, with four vias a
+crossing (44 M4 and 102 M5 pieces on the root's net, 26 on M6). Each M7
+strap of the top grid reaches the M2 rails through a via stack on every
+rail row (add_pdn_connect M2 to M7 in 2_pdn.tcl), and the stack's M6 pads,
+54 nm tall and 522 nm wide, stand every 0.27 um, which leaves 216 nm
+between them. The technology's M6 spacing table asks 72 nm beside any wire
+wider than 32 nm, so the 96 nm trunk needs 96 + 2 x 72 = 240 nm and cannot
+pass on M6; a minimum-width wire needs 96 nm and can. The extracted
 resistance of the root's run is 3.38 kOhm, against about 0.72 kOhm for
 182 um of M6 at three times the width. The global router does not see the
-pads, so the estimate assumed a straight M6 run.
+pads, so the estimate assumed a straight M6 run. The same table lists only
+32, 160, 288, 416 and 544 nm as M6 and M7 widths (LEF58_WIDTHTABLE), which
+96 nm is not; whether the deck accepts it has not been checked on a routed
+top since the trunk was widened (binner:drc in signoff/pending).
 
 The trial ``make binner-trunk-trial`` (flow/binner/trunk_spacing_trial.tcl)
-sets the rule's M6 and M7 spacing to the layers' minimum on the routed
-database, takes the wires off the 150 nets with the rule and routes them
-again.
+first tested the rule's own spacing: it set the rule's M6 and M7 spacing
+to the layers' minimum (64 to 32 nm) on the routed database, took the wires
+off the 150 nets with the rule and routed them again::
 
-The trial was routing when this record was written.
+    [INFO FLW-0912] M6: trunk spacing 64 -> 32 (database units)
+    [INFO FLW-0913] 150 trunk nets routed again
+    [INFO FLW-0914] 181 routing violations after the trunk's new route
+
+The trunk still left M6 at every strap (root's net: 84 M4 and 161 M5
+pieces), the slice clock pins came at 389.0 to 405.1 ps (384.6 to 403.2 ps
+before), and the router left 181 markers, 168 of them on M6 (69 rect-only,
+71 shorts, 30 spacing), on the trunk and on delay-buffer nets. The rule's
+spacing is therefore not the cause; the spacing table's 72 nm for a wide
+wire is. Two remedies follow from the figures, neither yet run: the trunk on
+M6 at the minimum width, which passes between the pads at about three
+times the resistance per micron of the ideal wide run (about 2.2 kOhm for
+the root's run against the 3.38 kOhm routed), or the trunk on M8, which is
+horizontal, has 40 nm spacing at any width and carries only the 2 um supply
+straps at a 6 um pitch, with a 1 um gap beside each.

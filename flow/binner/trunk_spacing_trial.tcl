@@ -4,13 +4,15 @@
 # A trial, not a stage. In the routed top the trunk leaves M6 at every M7
 # supply strap (every 11.67 um) and passes under the strap's M2-to-M7 via
 # stack on M5 and M4: the stack's M6 pads, 54 nm tall on every rail row
-# (0.27 um apart), leave 216 nm between them, and the trunk rule's 96 nm
-# wire with twice the minimum spacing (64 nm each side) needs 224 nm. This
-# trial reads the routed database, sets the rule's M6 and M7 spacing to the
-# layers' minimum, takes the wires off the trunk nets and routes them again,
-# then extracts, so that trunk_report.tcl can read the arrivals
-# (TRUNK_DB=trunk_trial). It writes trunk_trial.odb and .spef beside the
-# routed database and changes nothing else.
+# (0.27 um apart), leave 216 nm between them. This trial tests whether the
+# trunk rule's own spacing (twice the minimum, 64 nm) is what keeps the
+# 96 nm wire out: it reads the routed database, sets the rule's M6 and M7
+# spacing to the layers' minimum, takes the wires off the nets with the rule
+# and routes them again, then extracts, so that trunk_report.tcl can read
+# the arrivals (TRUNK_DB=trunk_trial). It writes trunk_trial.odb and .spef
+# beside the routed database and changes nothing else. In top-route-7 the
+# trunk still left M6 at every strap: the layer's spacing table asks 72 nm
+# beside any wire over 32 nm, whatever the rule says.
 #
 #   make binner-trunk-trial
 

@@ -68,10 +68,12 @@ slew (24 pins at SS, 54 at FF) and hold (-29.2 ps at FF) were open, which the
 repair stage is for. The project's clock check on that run read 686.7 ps from
 the core port against 595 ps, with the slice clock pins at 384.9 to 403.4 ps
 against 300.6 to 302.1 ps on global routes. top-route-7 found the cause: the
-trunk's rule (three times the width and twice the spacing on M6) does not fit
-between the M6 pads of the grid's via stacks, so the trunk drops to M4 under
-every M7 supply strap and its long runs take two to three times their
-estimated delay. The rule at the layers' own spacing is the next attempt.
+trunk's 96 nm wire on M6 does not fit between the M6 pads of the grid's via
+stacks (the layer's spacing table asks 72 nm beside any wide wire), so the
+trunk drops to M4 under every M7 supply strap and its long runs take two to
+three times their estimated delay. A trial at the rule's minimum spacing
+changed nothing; the next attempt is the trunk at the minimum width on M6, or
+on M8 between the supply straps.
 
 The RTL changes moved the top's mutant draw, which CI's function checks use:
 its bench catches 25 of 30 against 26 (the slice's own draw passes). Of the five
