@@ -1,6 +1,6 @@
-=====================================================
+====================================================
 Sign-off of the unrepaired top and the rebuilt slice
-=====================================================
+====================================================
 
 ==========  ==================================  ========  =========================  ========
 Run         Database                            Commit    Command                    Time
@@ -39,15 +39,10 @@ then.
 ========================  ==============================================================
 Group                     Result
 ========================  ==============================================================
-lock, size, structure,    PASS
-design, coverage, bench
-(16 of 16), rtl, equiv,
-placement, grid, gatesim,
-parasitics, corners,
-power, macros,
-exceptions, constrained,
-clocks (16 of 16), sdc,
-lvs, routing
+22 groups                 PASS: lock, size, structure, design, coverage, bench (16 of 16),
+                          rtl, equiv, placement, grid, gatesim, parasitics, corners,
+                          power, macros, exceptions, constrained, clocks (16 of 16), sdc,
+                          lvs, routing
 crossings                 FAIL, 7 of 8: the 16 scan chains that start in a slice since
                           a644596 enter slice scan_in pins from top ports; a [[crossing]]
                           entry for the func mode (scan_en is 0) followed in 88488c4,

@@ -22,7 +22,7 @@ Clock tree                2.8        1,449 hold buffers; arrivals 219.5 to 284.3
 Global route              2.7        194 hold buffers; arrivals 228.6 to 310.3 ps
 Detailed route            39.5       0 violations; setup -16.4 ps SS, hold -3.2 ps FF
 Repair (7_eco.tcl)        24.3       130 markers left by the incremental router
-Markers, fill, extraction 20.4       0 violations; setup +10.2 ps SS, hold +7.8 ps FF
+Markers and extraction    20.4       0 violations; setup +10.2 ps SS, hold +7.8 ps FF
 Slice to final.odb        101.0      --
 ========================  =========  ==============================================
 

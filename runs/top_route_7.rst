@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 top-route-7: the top from an empty build, repair on the routed top
-=================================================================
+==================================================================
 
 The build folder was empty: the top was built with ``make binner-route
 SLICE_VIEWS=build/binner_slice`` at commit d5fb402 on the views of
@@ -30,7 +30,7 @@ Global route              11 min      no overflow; slice pins 300.6 to 302.1 ps,
 Detailed route            60 min      0 violations (peak 15.2 GB); hold -29.2 ps
                                       at FF on the extraction (TNS -1.11 ns)
 Repair (8_eco.tcl)        35 min      142 markers left by the incremental router
-Markers, fill, extraction see 3       --
+Markers and extraction    93 min      268 markers left after three rounds
 ========================  ==========  =============================================
 
 2. Repair on the routed top (8_eco.tcl)
@@ -71,7 +71,42 @@ from y = 4 to 52 um and beyond. These are the two longest of the south
 output nets that the slew repair worked on (150 um without a buffer in the
 channel).
 
-The stage was in its second round when this record was written.
+The third round ended where the second had, and the stage then filled and
+extracted the database with the markers in it::
+
+    [INFO FLW-0905] Round 3: 268 routing violations, 94 nets routed again
+    [INFO FLW-0898] 268 routing violations after the repair
+
+The markers sit where the incremental router could not put back the wires
+it had taken off long nets in a narrow channel. The 142 markers of 8_eco.tcl
+had gathered elsewhere, 62 of them at the spine's west end (x 0 to 50 um,
+y 150 to 200 um) on net13679 and port_head_net_37581; taking the wires off
+every net a marker names is what brought the two channel nets in. A plain
+detailed route of eco.odb in a new session, with no wires taken off, was
+started as a trial and stopped before its first pass ended, to free the
+cores for CI; it has no result.
+
+On the flow's extraction of the database with its markers, the repair did
+what it was for on timing:
+
+==========================  ==================  ==================
+Figure, flow extraction     Routed (droute)     Repaired (final)
+==========================  ==================  ==================
+Setup at SS (ps)            +32.2               +32.2
+Hold at FF (ps)             -29.2 (TNS -1.11)   +9.0 (TNS 0)
+Hold at SS (ps)             --                  +22.9
+Slew misses SS / TT / FF    24 / 11 / 54 (a)    1 / 1 / 25
+Routing markers             0                   268
+==========================  ==================  ==================
+
+(a) sign-off's electrical group on the same routed database in top-so-2.
+
+The slew misses left are output361/A (353.8 ps at SS, 334.2 ps at TT, a
+south output buffer's input) and, at FF only, 24 SE pins of the scan_en
+tree, 320.1 to 333.1 ps, 19 of them in u_flush_merge.g_local[0].spare: the
+repair's 15% margin was not enough at FF, where these pins are slower than
+at SS. The figures come from report_check_types on final.odb and
+final.spef (a session written for this record, not a stage).
 
 4. The trunk on routed wires
 ============================

@@ -53,9 +53,12 @@ routing in 60 minutes at 12 threads with no violation, after which the flow's
 extraction reads +32.2 ps setup at SS and -29.2 ps hold at FF. The repair on
 the routed top (commit 7745fd0: slew, then hold at 10 ps margin, then the
 router's markers in a new session) put 47 buffers on 110 nets, resized 13
-drivers and added 498 hold buffers, but its markers did not clear: 142 became
-268, most of them two south output nets sharing one M3 track in a channel
-(runs/top_route_7.rst). The top therefore has no repaired database yet.
+drivers and added 498 hold buffers, and on the flow's extraction it reads +32.2 ps setup at SS, +9.0 ps hold at
+FF and 1, 1 and 25 slew misses at SS, TT and FF (scan_en pins at FF). Its
+routing markers did not clear: 142 became 268 in the stage that clears them,
+most of them two south output nets sharing one M3 track in a channel
+(runs/top_route_7.rst). The top therefore has no clean repaired database yet,
+and no sign-off run has judged the repair.
 
 The unrepaired routed top of top-route-6 was judged by a whole sign-off run,
 top-so-2, which the machine's shutdown stopped before drc, mutants and levels
@@ -93,7 +96,7 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 1.25 ns | setup +7.9 ps at SS, hold +7.6 ps at FF (sign-off, both modes) | slice-so-6, d5fb402 |
-| Core clock, top | 1.25 ns | routed, before repair: setup +32.2 ps at SS, hold -29.2 ps at FF (flow extraction); sign-off before repair: setup met, hold -29.2 ps at FF and -8.9 ps at TT (open) | top-route-7, d5fb402; top-so-2, 7f29980* |
+| Core clock, top | 1.25 ns | routed: setup +32.2 ps at SS, hold -29.2 ps at FF before repair and +9.0 ps after, with 268 routing markers open (flow extraction); sign-off before repair: setup met, hold -29.2 ps at FF and -8.9 ps at TT (open) | top-route-7, d5fb402; top-so-2, 7f29980* |
 | Fabric clock | 2.5 ns | setup and hold met at every corner | top-so-1, 175068d |
 | Slice cells | 26,000 planned, 52,000 ceiling | 39,918 synthesized, 42,476 placed (LANES = 2) | slice-so-6, d5fb402 |
 | Top cells | 12,000 planned | 24,171 synthesized, slices as black boxes (sign-off's size check passed on 24,162 in top-so-1) | top-route-5, a644596 |
