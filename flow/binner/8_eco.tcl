@@ -2,9 +2,9 @@
 # 8_eco.tcl  Slew and hold repair on the routed top
 # ---------------------------------------------------------------------------
 # Reads the routed database of 7_route.tcl with its extracted parasitics,
-# repairs slew and hold where the extraction shows misses, routes the touched nets
-# again and writes eco.odb. 8_eco_clean.tcl then clears what the router left,
-# fills and extracts, in a session of its own.
+# repairs slew and hold where the extraction shows misses, routes the design
+# again in detail and writes eco.odb. 8_eco_clean.tcl then clears what the
+# router left, fills and extracts, in a session of its own.
 #
 # The routed top loses hold against its global routes: in top-route-6, +5.1
 # ps at FF on the global routes became -29.2 ps (105 endpoints, most of them
@@ -41,7 +41,16 @@ global_route -start_incremental
 # (top-route-6) found 24 pins over 0.32 ns at SS and 54 at FF, nearly all
 # inputs of south output port buffers at the foot of their channels
 # (output523/A 386 ps at SS), where the global-route estimate had shown none.
+#
+# The scan enable nets of up to 70 flops, daisy-chained on M2 over 30 um,
+# take their slew from the wire's resistance, not from the driver: net13649
+# of top-route-7's repair (65 SE pins) left its BUFx16f at 12 ps and reached
+# the far pins at 333 ps at FF, where the pins' capacitance is higher than at
+# SS. The repair estimates such a new net far below its routed slew, so no
+# net may keep more than 40 loads; top-so-2 found the same pins at FF over
+# the limit before any repair.
 set before [eco_masters $block]
+set_max_fanout 40 [current_design]
 repair_design -slew_margin 15
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set message [eco_legalize $block $before]
@@ -49,12 +58,40 @@ if {$message ne ""} {
   utl::error FLW 887 "Placement is not legal after the repair: $message"
 }
 lassign [eco_clear_touched $block $before] changed touched
-utl::info FLW 888 "$changed new or resized cells, $touched nets routed again"
+utl::info FLW 888 "$changed new or resized cells, $touched nets with new global routes"
 global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 
 # ---------------------------------------------------------------------------
 # Detailed routing
 # ---------------------------------------------------------------------------
+# Every signal net is routed again in detail along its global route. Routed
+# only where the repair touched it (1,075 nets in top-route-7), the router
+# stopped at 142 markers from its sixth pass on: 62 among the new hold
+# buffers beside the west ports and 46 along the western lower channel,
+# where a new repeater's net and a south port net met on one M3 track
+# between untouched wires; taking the marked nets' wires off and routing
+# them again made 268 in three rounds. Routed whole from its global routes,
+# the same top ended with none (7_route.tcl). A net without a global route
+# would be left open, so that stops the stage first.
+set cleared 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 915 "[llength $unguided] nets have no global route, among them [lrange $unguided 0 4]"
+}
+utl::info FLW 916 "$cleared nets routed again in detail"
 eco_detailed_route $block $reports/8_eco_drc.rpt
 write_db $build/eco.odb
 utl::info FLW 890 "[eco_drc_count $reports/8_eco_drc.rpt] routing violations after the repair's detailed route"

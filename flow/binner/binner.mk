@@ -188,9 +188,13 @@ binner-trunk-report:
 	TRUNK_DB=$(TRUNK_DB) TRUNK_OUT=$(abspath $(BINNER_BUILD))/reports/trunk_$(TRUNK_DB).txt \
 	  $(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/trunk_$(TRUNK_DB).log $(BINNER_FLOW)/trunk_report.tcl
 
-# The trunk routed again at the layers' own spacing (trunk_spacing_trial.tcl)
+# The trunk routed again under a changed rule (trunk_trial.tcl): spacing or
+# width, at TRIAL_THREADS beside other runs
+TRUNK_TRIAL   ?= width
+TRIAL_THREADS ?= 4
 binner-trunk-trial:
-	$(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/trunk_trial.log $(BINNER_FLOW)/trunk_spacing_trial.tcl
+	env $(BINNER_ENV) TRUNK_TRIAL=$(TRUNK_TRIAL) openroad -no_init -exit -threads $(TRIAL_THREADS) \
+	  -log $(BINNER_BUILD)/logs/trunk_$(TRUNK_TRIAL).log $(BINNER_FLOW)/trunk_trial.tcl
 
 binner-check: $(BINNER_BUILD)/placed.odb
 	$(BINNER_OPENROAD) $(BINNER_FLOW)/check_floorplan.tcl

@@ -139,7 +139,7 @@ steps that passed and failed.
 | `make views` | the hand-off views of both levels in `build/handoff`, found from each level's sign-off run, with the cell-list report on every netlist and routed database |
 | `make top-views` | the top's LEF and Liberty at SS, TT and FF, one session a corner |
 | `make binner-synth` | top synthesis with the slices as black boxes |
-| `make binner-trunk-report TRUNK_DB=6_grt` (or `droute`), `binner-trunk-trial` | diagnostics of the top's clock trunk: arrivals stage by stage on global or routed wires, and the trunk routed again at the layers' own spacing |
+| `make binner-trunk-report TRUNK_DB=6_grt` (or `droute`), `binner-trunk-trial TRUNK_TRIAL=spacing` (or `width`) | diagnostics of the top's clock trunk: arrivals stage by stage on global or routed wires, and the trunk routed again at the layers' own spacing or at the minimum width |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make platform` | the yield-approved copy of the ASAP7 platform under `build/platform` |
 
