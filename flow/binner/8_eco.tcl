@@ -42,15 +42,66 @@ global_route -start_incremental
 # inputs of south output port buffers at the foot of their channels
 # (output523/A 386 ps at SS), where the global-route estimate had shown none.
 #
-# The scan enable nets of up to 70 flops, daisy-chained on M2 over 30 um,
-# take their slew from the wire's resistance, not from the driver: net13649
-# of top-route-7's repair (65 SE pins) left its BUFx16f at 12 ps and reached
-# the far pins at 333 ps at FF, where the pins' capacitance is higher than at
-# SS. The repair estimates such a new net far below its routed slew, so no
-# net may keep more than 40 loads; top-so-2 found the same pins at FF over
-# the limit before any repair.
+# Scan enable nets of up to 70 flops run daisy-chained on M2 over 30 um, so
+# their far pins take their slew from the wire's resistance, not from the
+# driver: in top-route-7's repair net13649 (65 SE pins) left its BUFx16f at
+# 12 ps and reached its far pins at 333 ps at FF, where the pins'
+# capacitance is higher than at SS, and top-so-2 found such pins at FF over
+# the limit before any repair. The repair's estimate of a new net lies far
+# below its routed slew, and a fanout limit for the whole design made
+# repair_design chain BUFx2 buffers into timing paths (setup -274.8 ps at SS
+# in run top-eco-1, capped at 40), so only scan enable nets are split: their
+# SE pins, in order along the spine, in groups of at most 24, each group
+# behind a buffer at its centre, while the net's other loads (the next
+# buffer of the enable tree) stay on it. scan_en is held constant in
+# sign-off and is a setup false path in the flow, so the buffers cost no
+# timed path.
+proc split_scan_enable_nets {block group_size} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "SE" || [[$iterm getInst] isBlock]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] <= $group_size} {
+      continue
+    }
+    set loads  [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($group_size)))}]
+    set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sx 0
+      set sy 0
+      set pins {}
+      foreach load $group {
+        lassign $load x y iterm
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend pins [get_pins "[[$iterm getInst] getName]/SE"]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+        -location [list [expr {$sx / $n / double($dbu)}] [expr {$sy / $n / double($dbu)}]] \
+        -buffer_name "se_split_$added" -net_name "se_split_net_$added"
+      incr added
+    }
+    incr split
+  }
+  utl::info FLW 919 "$split scan enable nets split behind $added buffers"
+}
+
 set before [eco_masters $block]
-set_max_fanout 40 [current_design]
+split_scan_enable_nets $block 24
 repair_design -slew_margin 15
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set message [eco_legalize $block $before]
