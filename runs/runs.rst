@@ -10,7 +10,8 @@ Slack is at the SS corner (0.63 V, 100 C) with 5% derates, 38 ps setup
 uncertainty and ideal clocks until a clock tree exists. Area is the placed
 standard-cell and macro area, or the standard-cell area of the top's spine.
 A dash means the stage did not produce the figure. A commit marked with an
-asterisk ran with changes in the working tree that the following commits hold.
+asterisk ran with changes in the working tree that the following commits hold;
+'draft' marks a run of a script that was never committed.
 
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 Run               Commit    Stage       WNS (ps)   TNS (ns)  Hold    Overflow  DRC    Area (um2)       Record
@@ -49,6 +50,11 @@ top-so-2          7f29980*  sign-off    met        0.0       -29.2   0         -
 slice-route-5     7745fd0   repair      +10.2      0.0       +7.8    0         0      13,913 (55%)     `slice_route_5.rst`_
 slice-so-6        d5fb402   sign-off    +7.9       0.0       +7.6    0         0      13,834 (54.5%)   `signoff_4.rst`_
 top-route-7       d5fb402*  det. rt.    +32.2      0.0       -29.2   0         0      repair open      `top_route_7.rst`_
+top-eco-1         2b10695   repair      -274.8     -17.5     +0.8    0         0      discarded        `top_eco_1.rst`_
+top-eco-2         691eb92   repair      +33.9      0.0       +6.5    0         0      slew 6/2/2 pins  `top_eco_1.rst`_
+trunk-width-1     2b10695*  trial       --         --        --      --        63     pins 370-380 ps  `top_eco_1.rst`_
+top-eco-3         draft     repair      --         --        --      --        1.13M  stopped          `top_eco_1.rst`_
+top-so-3          691eb92   sign-off    +39.8      0.0       -3.3    0         0      4,893 (spine)    `signoff_5.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -80,3 +86,5 @@ top-route-7       d5fb402*  det. rt.    +32.2      0.0       -29.2   0         0
 .. _signoff_4.rst: signoff_4.rst
 .. _slice_route_5.rst: slice_route_5.rst
 .. _top_route_7.rst: top_route_7.rst
+.. _top_eco_1.rst: top_eco_1.rst
+.. _signoff_5.rst: signoff_5.rst

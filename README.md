@@ -15,16 +15,18 @@ eight times. The top (`binner`) holds the eight slices and a central spine with
 the broadcast, flush merge, release minimum and AHB registers. The core clock
 runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
-![Routed top, run top-route-4](runs/top_route_4.png)
+![Routed top, run top-eco-2](runs/top_eco_2.png)
 
 ## Status
 
 The design is **not signed off**. The slice passes `signoff run` (run
-slice-so-6, on a slice rebuilt from an empty build folder), but the top has no
-whole sign-off run on a repaired database, its clock insertion misses the
-specification after three attempts, some of the project's own checks have not
-run on the present databases, `make signoff` has not been run from a clean
-clone, and release 1.0 has not been made.
+slice-so-6, on a slice rebuilt from an empty build folder). The top's first
+whole sign-off run on a repaired database, top-so-3, passes 25 groups; what
+keeps it from a pass is hold, short by 3.3 ps at FF on 18 input-port paths,
+slew on 6 pins, and the top's mutant score (25 of 30 against 26). Its
+clock insertion misses the specification after four attempts, the slice's
+utilization misses by 0.18 points, `make signoff` has not been run from a
+clean clone, and release 1.0 has not been made.
 
 The RTL changed after the freeze at e350278, each change with a report behind
 it: the slice's port registers lost their reset and the live tracker picks the
@@ -46,37 +48,48 @@ at FF, clock slew 29.7 ps at TT, static IR drop 0.32% and no DRC marker
 placement input fills 53.18% of the core against 53% (54.51% routed).
 
 Top. Run top-route-7 built the top from an empty build folder on the views of
-slice-route-5 (commit d5fb402). Through detailed routing it repeats top-route-6
-figure by figure: global routing without overflow at +8.1 ps setup and +5.1 ps
-hold at FF, slice clock pins at 300.6 to 302.1 ps, no slew miss; detailed
-routing in 60 minutes at 12 threads with no violation, after which the flow's
-extraction reads +32.2 ps setup at SS and -29.2 ps hold at FF. The repair on
-the routed top (commit 7745fd0: slew, then hold at 10 ps margin, then the
-router's markers in a new session) put 47 buffers on 110 nets, resized 13
-drivers and added 498 hold buffers, and on the flow's extraction it reads +32.2 ps setup at SS, +9.0 ps hold at
-FF and 1, 1 and 25 slew misses at SS, TT and FF (scan_en pins at FF). Its
-routing markers did not clear: 142 became 268 in the stage that clears them,
-most of them two south output nets sharing one M3 track in a channel
-(runs/top_route_7.rst). The top therefore has no clean repaired database yet,
-and no sign-off run has judged the repair.
+slice-route-5 (commit d5fb402) and repeats top-route-6 to its routed database:
+global routing without overflow, slice clock pins at 300.6 to 302.1 ps on
+global routes, detailed routing in 60 minutes at 12 threads with no violation,
+then +32.2 ps setup at SS and -29.2 ps hold at FF on the flow's extraction
+(runs/top_route_7.rst). The repair on that routed database now routes the
+whole top again in detail after the repair (commit 691eb92, run top-eco-2):
+the incremental route of top-route-7 had stalled at 142 markers and its
+cleanup had made 268. top-eco-2 splits the SE pins of 107 scan enable nets
+behind 350 buffers (their daisy-chained wires had put far pins over the slew
+limit at FF), repairs slew and hold (31 buffers, 13 resized drivers, 498 hold
+buffers), and routes the top in 47 minutes at 12 threads with no marker left:
++33.9 ps setup at SS and +6.5 ps hold at FF on the flow's extraction
+(runs/top_eco_1.rst). A first version with a fanout cap for the whole design
+(top-eco-1) routed clean too but lost setup to chained BUFx2 buffers
+(-274.8 ps) and was discarded.
 
-The unrepaired routed top of top-route-6 was judged by a whole sign-off run,
-top-so-2, which the machine's shutdown stopped before drc, mutants and levels
-reported (runs/signoff_4.rst). Lock, size, structure, design, coverage, bench,
-rtl, equiv, placement, grid, gatesim, parasitics, corners, power, macros,
-exceptions, constrained, clocks, sdc, lvs and routing passed; the static IR
-drop was 1.77% on VDD and 1.84% on VSS against 1.9%; crossings failed on the
-scan inputs into slice chains, which a crossing entry now covers (88488c4);
-slew (24 pins at SS, 54 at FF) and hold (-29.2 ps at FF) were open, which the
-repair stage is for. The project's clock check on that run read 686.7 ps from
-the core port against 595 ps, with the slice clock pins at 384.9 to 403.4 ps
-against 300.6 to 302.1 ps on global routes. top-route-7 found the cause: the
-trunk's 96 nm wire on M6 does not fit between the M6 pads of the grid's via
-stacks (the layer's spacing table asks 72 nm beside any wide wire), so the
-trunk drops to M4 under every M7 supply strap and its long runs take two to
-three times their estimated delay. A trial at the rule's minimum spacing
-changed nothing; the next attempt is the trunk at the minimum width on M6, or
-on M8 between the supply straps.
+top-so-3 judged top-eco-2 (runs/signoff_5.rst): **SIGNOFF FAIL**, 25 groups
+passed, among them lvs, routing, grid, ir (1.84% against 1.9%), clocks,
+crossings, gatesim and rtl; drc and levels passed their checks and failed only
+because their pending rows named nothing that fails, and those rows are
+removed. Open: hold -3.3 ps at FF in both modes on 18 of 17,028 endpoints,
+all prim_data ports into u_prim_in (their input delay is referenced to a
+register clocked 63 ps before the capturing one at FF, and sign-off reads
+about 10 ps below the flow's extraction there); slew over 0.32 ns on 6, 2 and
+2 pins at SS, TT and FF, three south output buffers below 150 um channel nets
+from BUFx4 heads (worst 352.4 ps) and three BUFx2 repeaters of placement
+driving about 49 fF of wire, which came over the limit when the whole top was
+routed again; and the mutant score below. A second slew repair inside the
+marker stage (top-eco-3, never committed) extracted and routed in one session
+and left 1.13 million router markers; the next round needs its extraction in
+a session of its own, and a hold margin that covers the 10 ps.
+
+Clock insertion. top-route-7 found the cause of the miss: the trunk's 96 nm
+wire on M6 does not fit between the M6 pads of the grid's via stacks (the
+layer's spacing table asks 72 nm beside any wire over 32 nm), so the trunk
+drops to M4 under every M7 supply strap and its long runs take two to three
+times their estimated delay. The fourth attempt, a trial with the trunk at
+the minimum width (32 nm) on the same routed database (trunk-width-1), brought
+the slice clock pins from 384.6-403.2 ps to 369.7-380.4 ps, still 40 to 50 ps
+over the trunk's 330 ps budget, with 63 router markers; the narrow trunk still
+ran much of its length on M5 and M4, and it is not in the flow. M8 cannot carry it: its spacing table asks 1 um beside the
+2 um supply straps, which have 1 um between them.
 
 The RTL changes moved the top's mutant draw, which CI's function checks use:
 its bench catches 25 of 30 against 26 (the slice's own draw passes). Of the five
@@ -96,10 +109,10 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 1.25 ns | setup +7.9 ps at SS, hold +7.6 ps at FF (sign-off, both modes) | slice-so-6, d5fb402 |
-| Core clock, top | 1.25 ns | routed: setup +32.2 ps at SS, hold -29.2 ps at FF before repair and +9.0 ps after, with 268 routing markers open (flow extraction); sign-off before repair: setup met, hold -29.2 ps at FF and -8.9 ps at TT (open) | top-route-7, d5fb402; top-so-2, 7f29980* |
+| Core clock, top | 1.25 ns | sign-off of the repaired top: setup +39.8 ps at SS; hold -3.3 ps at FF on 18 input-port paths (open); flow extraction: setup +33.9 ps, hold +6.5 ps at FF | top-so-3, 691eb92 (top-eco-2) |
 | Fabric clock | 2.5 ns | setup and hold met at every corner | top-so-1, 175068d |
 | Slice cells | 26,000 planned, 52,000 ceiling | 39,918 synthesized, 42,476 placed (LANES = 2) | slice-so-6, d5fb402 |
-| Top cells | 12,000 planned | 24,171 synthesized, slices as black boxes (sign-off's size check passed on 24,162 in top-so-1) | top-route-5, a644596 |
+| Top cells | 12,000 planned | 24,163 synthesized, slices as black boxes (sign-off's size check passed) | top-so-3, 691eb92 |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
 | Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | slice-so-6, d5fb402 |
 | Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | top-route-5, a644596 |
@@ -109,11 +122,11 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 | `append_rate_pct` | at least 95 | 100 | slice-so-6, d5fb402 |
 | `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | slice-so-6, d5fb402 |
 | `flush_latency_cycles` | at most 17 | 9 | slice-so-6, d5fb402 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-6, d5fb402; function checks, b18deb7 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-6, d5fb402; function checks, b18deb7; top-so-3, 691eb92 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches (slice) | slice-so-6, d5fb402 |
 | Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 686.7 ps from the core port: slice clock pins at 384.9 to 403.4 ps on routed wires, 283.5 ps inside the slice; slice registers at a mean of 233.2 ps after the slice pin (open after three attempts, see Status) | check-clock on top-so-2, 7f29980*; slice-so-6 |
 | Clock skew | 100 ps overall, 60 ps in a slice | 96.3 ps overall; 70.7 ps over the slice's registers (open) | check-clock on top-so-2, 7f29980*; slice-so-6 |
-| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.77% VDD, 1.84% VSS | slice-so-6; top-so-2 (ir group), 7f29980* |
+| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.84% (11.6 mV) | slice-so-6; top-so-3, 691eb92 |
 | Channels between slices | at most 12 um | 10.84 um | check-area on top-route-5 |
 
 ## Running
