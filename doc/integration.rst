@@ -121,45 +121,44 @@ inside a slice.
 The port budgets of section 2.1 count from the mean clock arrival at the block's
 port registers, so a neighbour meets them when its own registers see the clock at
 that arrival. The measured arrivals and the skew among the port registers are
-listed below, from sign-off run top-so-1, with the limit of port skew in the func
-mode.
+listed below, from sign-off run top-so-3 (the repaired top of run top-eco-2), with
+the limit of port skew in the func mode.
 
 ==============  ======  =============  ===========  ==============
 Clock           Corner  Mean arrival   Port skew    Limit of skew
 ==============  ======  =============  ===========  ==============
-``core_clk``    SS      564.7 ps       19.9 ps      62.5 ps
-``core_clk``    TT      441.8 ps       18.3 ps      62.5 ps
-``core_clk``    FF      371.9 ps       17.2 ps      62.5 ps
-``fabric_clk``  SS      297.5 ps       3.3 ps       125 ps
-``fabric_clk``  TT      233.4 ps       3.0 ps       125 ps
-``fabric_clk``  FF      201.1 ps       2.8 ps       125 ps
+``core_clk``    SS      589.7 ps       16.5 ps      62.5 ps
+``core_clk``    TT      468.8 ps       20.2 ps      62.5 ps
+``core_clk``    FF      397.8 ps       24.7 ps      62.5 ps
+``fabric_clk``  SS      156.5 ps       5.1 ps       125 ps
+``fabric_clk``  TT      111.9 ps       5.3 ps       125 ps
+``fabric_clk``  FF      88.2 ps        5.6 ps       125 ps
 ==============  ======  =============  ===========  ==============
 
 The project's clock check measures the whole core clock tree flat at SS, slice
-registers and memories included. Its figures on the outputs of runs slice-so-2 and
-top-so-1 are given below, with two figures of the sign-off runs. Insertion and skew
-are both over their limits, so the 595 ps that the neighbours assume does not hold
-yet.
+registers and memories included. Its figures on the outputs of runs slice-so-6 and
+top-so-3 are given below, with two figures of the sign-off runs. Insertion is over
+its limit, so the 595 ps that the neighbours assume does not hold; skew is within
+its limit.
 
 =====================================  ===================  ==========  ==========================
 Figure                                 Measured             Limit       Source
 =====================================  ===================  ==========  ==========================
-Insertion, core port to any sink       552.9 to 724.6 ps    595 ps      clock check
-Skew over all sinks                    171.7 ps             100 ps      clock check
-Slice clock pins                       363.3 to 403.1 ps                clock check
-Insertion inside a slice               320.6 to 323.5 ps    350 ps      clock check
-Skew inside a slice, with memories     131.0 ps             80 ps       clock check
-Skew inside a slice, registers only    70.6 ps              80 ps       sign-off, slice-so-2
-Clock slew of the top at TT            41.3 ps              60 ps       sign-off, top-so-1
+Insertion, core port to any sink       592.8 to 688.5 ps    595 ps      clock check
+Skew over all sinks                    95.7 ps              100 ps      clock check
+Slice clock pins                       387.3 to 405.2 ps                clock check
+Insertion inside a slice               283.2 to 283.8 ps    350 ps      clock check
+Skew inside a slice                    77.6 ps              80 ps       clock check
+Skew inside a slice, registers only    70.7 ps              80 ps       sign-off, slice-so-6
+Clock slew of the top at TT            36.8 ps              60 ps       sign-off, top-so-3
 =====================================  ===================  ==========  ==========================
 
-These figures will change. The slice was rebuilt with a clock tree of its own
-design, and sign-off of the rebuilt slice (run slice-so-5) reads a mean register
-arrival of 233.2 ps after the slice's clock pin at SS, 70.7 ps of register skew,
-32.2 ps of port skew and 29.7 ps of clock slew at TT. The top's balanced trunk
-reaches the eight slice clock pins at 302.9 to 306.7 ps on global routes (run
-top-route-5). That top has not been routed in detail, so the whole tree has not
-been measured.
+The slice clock pins are 57 to 75 ps later than the trunk's 330 ps budget. On
+global routes the trunk reached them at 300.6 to 302.1 ps (run top-route-6); the
+routed trunk leaves M6 for M5 and M4 where the supply grid's via stacks stand,
+which takes two to three times its estimated wire delay. Four attempts are recorded in the project's run
+records; a neighbour that must match the block's insertion should take the
+measured figure, not the 595 ps.
 
 4. Resets
 =========
@@ -287,18 +286,16 @@ Level     Net     Drop                          Limit       Run
 ========  ======  ============================  ==========  =============
 Slice     VDD     0.29% (1.8 mV)                0.6%        slice-so-2
 Slice     VSS     0.35% (2.2 mV)                0.6%        slice-so-2
-Top       VDD     1.77% (11.1 mV)               1.9%        top-pdn-1
-Top       VSS     1.84% (11.6 mV)               1.9%        top-pdn-1
+Slice     worse   0.32% (1.99 mV)               0.6%        slice-so-6
+Top       worse   1.84% (11.6 mV)               1.9%        top-so-3
 ========  ======  ============================  ==========  =============
 
 Sign-off computed the power on the testbench's workload at SS as 75.3 mW a slice,
-66.6 mW of it in the memories, and 612.3 mW for the block, 602.4 mW of it in the eight
-slices. The top's figures come from the sign-off's IR check on the routed top of run
-top-route-4 with its supply grid replaced by the present one, and its signal wiring as
-it was. The worst nodes are slice 2 on VDD and slice 0 on VSS, whose centre lines
-stand farthest from a bump column of their net. The check must be repeated on the next
-routed top. The grid of run top-route-4 dropped 5.66% on VDD and 6.34% on VSS (run
-top-so-1).
+66.6 mW of it in the memories, and 612.75 mW for the block in run top-so-3, the first
+whole run on a repaired routed top. Its static drop, 1.84% on the worse net, is the
+drop that top-pdn-1 had found with the present grid on an older routing (1.77% on
+VDD, 1.84% on VSS). The grid of run top-route-4 dropped 5.66% on VDD and 6.34% on
+VSS (run top-so-1).
 
 7. Slice placement
 ==================
@@ -365,33 +362,31 @@ chip's memory compiler must supply their layout.
 ===============
 
 Both levels ran the sign-off command whole in the func and shift modes. The
-slice is signed off; the top's last whole run is on the RTL and floorplan before
-the present ones. The verdicts are given below.
+slice is signed off; the top is not. The verdicts are given below.
 
 ===========  ==================================  ===========================================
 Run          Database                            Verdict and open items
 ===========  ==================================  ===========================================
-slice-so-5   slice-route-3, repaired             PASS in both modes: setup +7.9 ps at SS,
-                                                 hold +7.6 ps at FF
-top-so-1     top-route-4, supply pins            FAIL. Hold -6.8 ps at FF (20 endpoints),
-             connected                           slew on 211 pins, IR drop, 86 DRC width
-                                                 markers on the clock trunk, 778 registers
-                                                 unproved against the RTL, equivalence open
+slice-so-6   slice-route-5, repaired, built      PASS in both modes: setup +7.9 ps at SS,
+             from an empty build folder          hold +7.6 ps at FF
+top-so-3     top-eco-2: top-route-7 repaired     FAIL. 25 groups pass (lvs, routing, ir,
+             and routed again whole              clocks, crossings, rtl, equiv, drc on its
+                                                 sampled windows among them); hold -3.3 ps
+                                                 at FF on 18 prim_data port paths, slew
+                                                 over the limit on 6 pins, mutants 25 of 30
 ===========  ==================================  ===========================================
 
-The top of the present RTL (run top-route-5) reached global routing with +8.1 ps
-setup, +8.3 ps hold and 4 slew misses at SS, and its rtl and equivalence checks
-pass on its stitched netlist; it has not been routed in detail or signed off. The
-project's own checks ran on the rebuilt slice where they need no top: the cell
-list is clean, the four chains shift, and utilization fails at 53.18% of the core
-against 53%. Clock insertion across the levels and flat timing have not run on the
-rebuilt slice, since they need a routed top.
+The project's own checks ran on these databases: the cell list is clean on every
+netlist and routed database of both levels, the 4 slice chains and 17 top chains
+shift their listed lengths, the scan ports reach only scan data pins, the
+four-state reset check passes, and utilization fails at 53.18% of the core against
+53%. The clock and flat-timing checks are reported in section 3 and in the README.
 
 ``make views`` ran on the databases of runs slice-so-2 and top-so-1, and its
 cell-list report is clean on both levels (section 1). The following have not been run.
 
 - ``make signoff`` from a clean checkout. Its steps ran one by one.
-- Detailed routing and sign-off of the top of run top-route-5.
+- A sign-off run that passes at the top, and a second repair round on top-eco-2.
 - Any chip-level tool on the block's LEF, Liberty or SDC. The Liberty models were
   written on the flow's own extraction of the final database, and the SPEF files
   are sign-off's extraction of the same routing.

@@ -61,5 +61,35 @@ inputs below 150 um channel nets from BUFx4 heads, and three BUFx2
 repeaters of placement driving about 49 fF of wire. The scan enable pins
 that top-so-2 found over the limit at FF are all within it.
 
+Project checks
+==============
+
+The project's checks ran on top-so-3's outputs and slice-so-6's, after the
+run (``make check-area check-cells-all check-scan check-reset``, then
+``make check-clock check-flat CHECK_THREADS=6``):
+
+================  ======  ==================================================================
+Check             Result  Figures
+================  ======  ==================================================================
+check-flat        PASS    func SS setup +11.1 ps, func FF hold +6.5 ps, shift SS setup
+                          +819.4 ps, shift FF hold +7.1 ps; the pending row flat_timing
+                          is removed
+check-clock       FAIL    insertion 688.5 ps from the core port (595), skew 95.7 ps (100),
+                          slice clock pins 387.3 to 405.2 ps, 283.8 ps inside a slice
+                          (350), 77.6 ps skew over the slice's registers (80)
+check-cells-all   PASS    6 of 6 files clean, the top's final database and sign-off
+                          netlist among them
+check-scan        PASS    4 slice chains and 17 top chains shift their listed lengths; the
+                          scan inputs reach only scan data pins at both levels
+check-reset       PASS    no unknown sample in 600 cycles after release
+check-area        FAIL    slice utilization 53.18% (53); SLVT 17.1% and 4.3% (35);
+                          channels 10.84 um (12)
+================  ======  ==================================================================
+
+Flat timing reads hold at FF +6.5 ps where sign-off reads -3.3 ps on the
+prim_data port paths. Sign-off times the slices by their Liberty views and
+the flat check by their netlists and parasitics; the cause of the
+difference on these paths, which lie wholly in the top, was not traced.
+
 Not run against this database: ``make views`` and ``make top-views``
 (the hand-off views), and a ``make signoff`` from a clean clone.

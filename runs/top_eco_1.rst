@@ -150,7 +150,8 @@ over any run. Section 4 of runs/top_route_7.rst said that M8 has 40 nm
 spacing at any width; that was wrong, the table's last two rows apply.
 
 The clock-insertion target has now been missed by four attempts; the best
-measured by check-clock is in section 6, and this trial's pins are about
+measured by check-clock is 686.7 ps (top-so-2), top-so-3 reads 688.5 ps
+(runs/signoff_5.rst), and this trial's pins are about
 20 ps earlier than those of the database it was measured on. What limits
 it is the routed resistance of a 650 um trunk that the router takes down
 to M5 and M4 for much of its length, against a budget derived from

@@ -78,7 +78,11 @@ driving about 49 fF of wire, which came over the limit when the whole top was
 routed again; and the mutant score below. A second slew repair inside the
 marker stage (top-eco-3, never committed) extracted and routed in one session
 and left 1.13 million router markers; the next round needs its extraction in
-a session of its own, and a hold margin that covers the 10 ps.
+a session of its own, and a hold margin that covers the 10 ps. The project's
+flat timing check passes on the outputs of top-so-3 and slice-so-6 in both
+modes (func: setup +11.1 ps at SS, hold +6.5 ps at FF; the hold on the same
+port paths reads 9.8 ps better there, not traced), and the cell-list, scan and
+reset checks pass (runs/signoff_5.rst).
 
 Clock insertion. top-route-7 found the cause of the miss: the trunk's 96 nm
 wire on M6 does not fit between the M6 pads of the grid's via stacks (the
@@ -124,8 +128,8 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 | `flush_latency_cycles` | at most 17 | 9 | slice-so-6, d5fb402 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-6, d5fb402; function checks, b18deb7; top-so-3, 691eb92 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches (slice) | slice-so-6, d5fb402 |
-| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 686.7 ps from the core port: slice clock pins at 384.9 to 403.4 ps on routed wires, 283.5 ps inside the slice; slice registers at a mean of 233.2 ps after the slice pin (open after three attempts, see Status) | check-clock on top-so-2, 7f29980*; slice-so-6 |
-| Clock skew | 100 ps overall, 60 ps in a slice | 96.3 ps overall; 70.7 ps over the slice's registers (open) | check-clock on top-so-2, 7f29980*; slice-so-6 |
+| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 688.5 ps from the core port: slice clock pins at 387.3 to 405.2 ps on routed wires, 283.8 ps inside the slice; best 686.7 ps (top-so-2); slice registers at a mean of 233.2 ps after the slice pin (open after four attempts, see Status) | check-clock on top-so-3, 691eb92; top-so-2; slice-so-6 |
+| Clock skew | 100 ps overall, 60 ps in a slice | 95.7 ps overall; 77.6 ps over the slice's registers in check-clock, 70.7 ps in the slice's sign-off (open against 60) | check-clock on top-so-3, 691eb92; slice-so-6 |
 | Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.84% (11.6 mV) | slice-so-6; top-so-3, 691eb92 |
 | Channels between slices | at most 12 um | 10.84 um | check-area on top-route-5 |
 
