@@ -52,10 +52,10 @@ slice-route-5 (commit d5fb402) and repeats top-route-6 to its routed database:
 global routing without overflow, slice clock pins at 300.6 to 302.1 ps on
 global routes, detailed routing in 60 minutes at 12 threads with no violation,
 then +32.2 ps setup at SS and -29.2 ps hold at FF on the flow's extraction
-(runs/top_route_7.rst). The repair on that routed database now routes the
-whole top again in detail after the repair (commit 691eb92, run top-eco-2):
-the incremental route of top-route-7 had stalled at 142 markers and its
-cleanup had made 268. top-eco-2 splits the SE pins of 107 scan enable nets
+(runs/top_route_7.rst). The repair stage on that routed database now routes
+the whole top again in detail once it has repaired it (commit 691eb92, run
+top-eco-2), since the incremental route of top-route-7 had stalled at 142
+markers and its cleanup had made 268. top-eco-2 splits the SE pins of 107 scan enable nets
 behind 350 buffers (their daisy-chained wires had put far pins over the slew
 limit at FF), repairs slew and hold (31 buffers, 13 resized drivers, 498 hold
 buffers), and routes the top in 47 minutes at 12 threads with no marker left:
