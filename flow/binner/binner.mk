@@ -154,8 +154,9 @@ $(BINNER_BUILD)/droute.odb: $(BINNER_BUILD)/route.md5
 
 $(BINNER_BUILD)/droute.spef: $(BINNER_BUILD)/droute.odb
 
-# Hold repair on the routed top, then the router's markers, fill and
-# extraction in a session of their own
+# Slew and hold repair on the routed top, then the router's markers, fill and
+# extraction in a session of their own (repaired.*); a touch-up on that
+# extraction, and its markers, fill and extraction again (final.*)
 $(BINNER_BUILD)/eco.md5: binner-always $(BINNER_BUILD)/droute.odb
 	$(call binner_checksum,$(BINNER_BUILD)/droute.odb $(BINNER_BUILD)/droute.spef flow/binner.sdc \
 	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_eco.tcl $(BINNER_ROOT)/flow/eco.tcl)
@@ -167,8 +168,26 @@ $(BINNER_BUILD)/clean.md5: binner-always $(BINNER_BUILD)/eco.odb
 	$(call binner_checksum,$(BINNER_BUILD)/eco.odb $(BINNER_BUILD)/reports/8_eco_drc.rpt flow/binner.sdc \
 	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_eco_clean.tcl $(BINNER_ROOT)/flow/eco.tcl)
 
-$(BINNER_BUILD)/final.odb: $(BINNER_BUILD)/clean.md5
-	$(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/8_eco_clean.log $(BINNER_FLOW)/8_eco_clean.tcl
+$(BINNER_BUILD)/repaired.odb: $(BINNER_BUILD)/clean.md5
+	CLEAN_FROM=eco CLEAN_TO=repaired \
+	  $(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/8_eco_clean.log $(BINNER_FLOW)/8_eco_clean.tcl
+
+$(BINNER_BUILD)/repaired.spef: $(BINNER_BUILD)/repaired.odb
+
+$(BINNER_BUILD)/touchup.md5: binner-always $(BINNER_BUILD)/repaired.odb
+	$(call binner_checksum,$(BINNER_BUILD)/repaired.odb $(BINNER_BUILD)/repaired.spef flow/binner.sdc \
+	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/9_touchup.tcl $(BINNER_ROOT)/flow/eco.tcl)
+
+$(BINNER_BUILD)/touchup.odb: $(BINNER_BUILD)/touchup.md5
+	$(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/9_touchup.log $(BINNER_FLOW)/9_touchup.tcl
+
+$(BINNER_BUILD)/touchup_clean.md5: binner-always $(BINNER_BUILD)/touchup.odb
+	$(call binner_checksum,$(BINNER_BUILD)/touchup.odb $(BINNER_BUILD)/reports/9_touchup_drc.rpt flow/binner.sdc \
+	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_eco_clean.tcl $(BINNER_ROOT)/flow/eco.tcl)
+
+$(BINNER_BUILD)/final.odb: $(BINNER_BUILD)/touchup_clean.md5
+	CLEAN_FROM=touchup CLEAN_TO=final \
+	  $(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/9_touchup_clean.log $(BINNER_FLOW)/8_eco_clean.tcl
 
 $(BINNER_BUILD)/final.def $(BINNER_BUILD)/final.spef $(BINNER_BUILD)/final.v: $(BINNER_BUILD)/final.odb
 
