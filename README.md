@@ -15,18 +15,19 @@ eight times. The top (`binner`) holds the eight slices and a central spine with
 the broadcast, flush merge, release minimum and AHB registers. The core clock
 runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
-![Routed top, run top-eco-2](runs/top_eco_2.png)
+![Routed top, run top-touchup-1](runs/top_touchup_1.png)
 
 ## Status
 
 The design is **not signed off**. The slice passes `signoff run` (run
-slice-so-6, on a slice rebuilt from an empty build folder). The top's first
-whole sign-off run on a repaired database, top-so-3, passes 25 groups; what
-keeps it from a pass is hold, short by 3.3 ps at FF on 18 input-port paths,
-slew on 6 pins, and the top's mutant score (25 of 30 against 26). Its
-clock insertion misses the specification after four attempts, the slice's
-utilization misses by 0.18 points, `make signoff` has not been run from a
-clean clone, and release 1.0 has not been made.
+slice-so-6, on a slice rebuilt from an empty build folder). At the top, every
+sign-off group passes except the mutant score (run top-so-4 on the database of
+run top-touchup-1, commit 3843336): 25 of 30 mutants caught against 26, a miss
+that stands in `signoff/pending` (specification, section 12.3). Two project
+checks fail: clock insertion, 688.5 ps from the core port against 595 after
+four attempts, and the slice's utilization, 53.18% of the core against 53%.
+`make signoff` has not been run from a clean clone, and release 1.0 has not
+been made.
 
 The RTL changed after the freeze at e350278, each change with a report behind
 it: the slice's port registers lost their reset and the live tracker picks the
@@ -48,41 +49,38 @@ at FF, clock slew 29.7 ps at TT, static IR drop 0.32% and no DRC marker
 placement input fills 53.18% of the core against 53% (54.51% routed).
 
 Top. Run top-route-7 built the top from an empty build folder on the views of
-slice-route-5 (commit d5fb402) and repeats top-route-6 to its routed database:
-global routing without overflow, slice clock pins at 300.6 to 302.1 ps on
-global routes, detailed routing in 60 minutes at 12 threads with no violation,
-then +32.2 ps setup at SS and -29.2 ps hold at FF on the flow's extraction
-(runs/top_route_7.rst). The repair stage on that routed database now routes
-the whole top again in detail once it has repaired it (commit 691eb92, run
-top-eco-2), since the incremental route of top-route-7 had stalled at 142
-markers and its cleanup had made 268. top-eco-2 splits the SE pins of 107 scan enable nets
-behind 350 buffers (their daisy-chained wires had put far pins over the slew
-limit at FF), repairs slew and hold (31 buffers, 13 resized drivers, 498 hold
-buffers), and routes the top in 47 minutes at 12 threads with no marker left:
-+33.9 ps setup at SS and +6.5 ps hold at FF on the flow's extraction
-(runs/top_eco_1.rst). A first version with a fanout cap for the whole design
-(top-eco-1) routed clean too but lost setup to chained BUFx2 buffers
-(-274.8 ps) and was discarded.
+slice-route-5 (commit d5fb402) to its routed database: global routing without
+overflow, slice clock pins at 300.6 to 302.1 ps on global routes, detailed
+routing in 60 minutes at 12 threads with no violation (runs/top_route_7.rst).
+The repair on that routed database runs in two rounds, each followed by a
+session that clears the router's markers, fills and extracts
+(8_eco_clean.tcl):
 
-top-so-3 judged top-eco-2 (runs/signoff_5.rst): **SIGNOFF FAIL**, 25 groups
-passed, among them lvs, routing, grid, ir (1.84% against 1.9%), clocks,
-crossings, gatesim and rtl; drc and levels passed their checks and failed only
-because their pending rows named nothing that fails, and those rows are
-removed. Open: hold -3.3 ps at FF in both modes on 18 of 17,028 endpoints,
-all prim_data ports into u_prim_in (their input delay is referenced to a
-register clocked 63 ps before the capturing one at FF, and sign-off reads
-about 10 ps below the flow's extraction there); slew over 0.32 ns on 6, 2 and
-2 pins at SS, TT and FF, three south output buffers below 150 um channel nets
-from BUFx4 heads (worst 352.4 ps) and three BUFx2 repeaters of placement
-driving about 49 fF of wire, which came over the limit when the whole top was
-routed again; and the mutant score below. A second slew repair inside the
-marker stage (top-eco-3, never committed) extracted and routed in one session
-and left 1.13 million router markers; the next round needs its extraction in
-a session of its own, and a hold margin that covers the 10 ps. The project's
-flat timing check passes on the outputs of top-so-3 and slice-so-6 in both
-modes (func: setup +11.1 ps at SS, hold +6.5 ps at FF; the hold on the same
-port paths reads 9.8 ps better there, not traced), and the cell-list, scan and
-reset checks pass (runs/signoff_5.rst).
+- 8_eco.tcl (run top-eco-2, commit 691eb92) splits the SE pins of 107 scan
+  enable nets behind 350 buffers, repairs slew and hold on the parasitics of
+  the first route (31 buffers, 13 resized drivers, 498 hold buffers) and
+  routes the whole top again in detail, 47 minutes at 12 threads, no marker
+  (runs/top_eco_1.rst). Its sign-off (top-so-3, runs/signoff_5.rst) found
+  slew over the limit on 6 pins that only the new wires had put there, and
+  hold -3.3 ps at FF on 18 prim_data input-port paths.
+- 9_touchup.tcl (run top-touchup-1, commit 3843336) repairs again on the
+  extraction of those new wires: slew (3 resized, 11 buffers), and hold with
+  every referenced minimum input delay set 15 ps earlier, since the flow's
+  timer reads the reference pin's latency 14 ps later than sign-off does
+  (279 hold buffers); it routes only the 583 touched nets, 17 minutes, no
+  marker (runs/top_touchup_1.rst).
+
+top-so-4 judged top-touchup-1 (runs/signoff_6.rst): 26 groups passed, among
+them slack (setup +40.2 ps at SS, hold +10.0 ps at FF in both modes),
+electrical (no slew miss at any corner), lvs, routing, drc on the windows it
+samples, ir (1.84% against 1.9%), clocks, crossings, gatesim and rtl. It
+reported SIGNOFF FAIL because slack and electrical failed on their pending
+rows, which named nothing that fails and are removed, and because the
+figures recorded in `runs/signoff.csv` were those of top-so-1 (cell area
+outside the 2% band); run top-so-5 records them again with the rows removed
+(see its verdict in runs/signoff_6.rst). The project's flat timing check
+passes in both modes on the same database (func: setup +11.1 ps at SS, hold
++10.0 ps at FF), as do the cell-list, scan and reset checks.
 
 Clock insertion. top-route-7 found the cause of the miss: the trunk's 96 nm
 wire on M6 does not fit between the M6 pads of the grid's via stacks (the
@@ -113,10 +111,10 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 1.25 ns | setup +7.9 ps at SS, hold +7.6 ps at FF (sign-off, both modes) | slice-so-6, d5fb402 |
-| Core clock, top | 1.25 ns | sign-off of the repaired top: setup +39.8 ps at SS; hold -3.3 ps at FF on 18 input-port paths (open); flow extraction: setup +33.9 ps, hold +6.5 ps at FF | top-so-3, 691eb92 (top-eco-2) |
-| Fabric clock | 2.5 ns | setup and hold met at every corner | top-so-1, 175068d |
+| Core clock, top | 1.25 ns | setup +40.2 ps at SS, hold +10.0 ps at FF (sign-off, both modes) | top-so-4, 3843336 (top-touchup-1) |
+| Fabric clock | 2.5 ns | setup and hold met at every corner | top-so-4, 3843336 |
 | Slice cells | 26,000 planned, 52,000 ceiling | 39,918 synthesized, 42,476 placed (LANES = 2) | slice-so-6, d5fb402 |
-| Top cells | 12,000 planned | 24,163 synthesized, slices as black boxes (sign-off's size check passed) | top-so-3, 691eb92 |
+| Top cells | 12,000 planned | 24,163 synthesized, slices as black boxes (sign-off's size check passed) | top-so-4, 3843336 |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
 | Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | slice-so-6, d5fb402 |
 | Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | top-route-5, a644596 |
@@ -126,11 +124,11 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 | `append_rate_pct` | at least 95 | 100 | slice-so-6, d5fb402 |
 | `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | slice-so-6, d5fb402 |
 | `flush_latency_cycles` | at most 17 | 9 | slice-so-6, d5fb402 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-6, d5fb402; function checks, b18deb7; top-so-3, 691eb92 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-6, d5fb402; function checks, b18deb7; top-so-4, 3843336 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches (slice) | slice-so-6, d5fb402 |
-| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 688.5 ps from the core port: slice clock pins at 387.3 to 405.2 ps on routed wires, 283.8 ps inside the slice; best 686.7 ps (top-so-2); slice registers at a mean of 233.2 ps after the slice pin (open after four attempts, see Status) | check-clock on top-so-3, 691eb92; top-so-2; slice-so-6 |
-| Clock skew | 100 ps overall, 60 ps in a slice | 95.7 ps overall; 77.6 ps over the slice's registers in check-clock, 70.7 ps in the slice's sign-off (open against 60) | check-clock on top-so-3, 691eb92; slice-so-6 |
-| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.84% (11.6 mV) | slice-so-6; top-so-3, 691eb92 |
+| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 688.5 ps from the core port: slice clock pins at 387.3 to 405.3 ps on routed wires, 283.8 ps inside the slice; best 686.7 ps (top-so-2); slice registers at a mean of 233.2 ps after the slice pin (open after four attempts, see Status) | check-clock on top-so-4, 3843336; top-so-2; slice-so-6 |
+| Clock skew | 100 ps overall, 60 ps in a slice | 95.7 ps overall; 77.6 ps over the slice's registers in check-clock, 70.7 ps in the slice's sign-off (open against 60) | check-clock on top-so-4, 3843336; slice-so-6 |
+| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.84% (11.6 mV) | slice-so-6; top-so-4, 3843336 |
 | Channels between slices | at most 12 um | 10.84 um | check-area on top-route-5 |
 
 ## Running
@@ -190,3 +188,11 @@ run from a clean clone that rebuilds both levels, runs `signoff` on each and
 the project's own checks, and `make views` then writes the hand-off views from
 that run's databases. Until both levels sign off, the release goes on from the
 best routed databases, with the misses listed in `signoff/pending`.
+
+`make views` last ran on the databases of runs slice-so-6 and top-so-4 (28
+files in `build/handoff`, the cell-list report clean on both hand-off netlists
+and both routed databases; runs/signoff_6.rst). As the flow stands, a clean
+clone's `make signoff` takes about seven and a half hours on this machine:
+the slice to its views (about 100 minutes), then the top to its final
+database (about 200 minutes), the top's sign-off (about 130 minutes) and the
+project's checks.
