@@ -376,6 +376,8 @@ top-so-4     top-touchup-1: top-eco-2 touched    FAIL. 26 groups pass (slack, el
                                                  their pending rows (removed), record on the
                                                  figures recorded from top-so-1; mutants 25
                                                  of 30 open
+top-so-5     the same database, with those       OPEN. 28 groups pass; all that fails is the
+             pending rows removed                mutant score (25 of 30), on its pending row
 ===========  ==================================  ===========================================
 
 The project's own checks ran on these databases: the cell list is clean on every

@@ -57,6 +57,7 @@ top-eco-3         draft     repair      --         --        --      --        1
 top-so-3          691eb92   sign-off    +39.8      0.0       -3.3    0         0      4,893 (spine)    `signoff_5.rst`_
 top-touchup-1     3843336   repair      +33.9      0.0       +10.0   0         0      slew 0/0 SS/FF   `top_touchup_1.rst`_
 top-so-4          3843336   sign-off    +40.2      0.0       +10.0   0         0      4,914 (spine)    `signoff_6.rst`_
+top-so-5          fdbbd39   sign-off    +40.2      0.0       +10.0   0         0      OPEN: mutants    `signoff_6.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst

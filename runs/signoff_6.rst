@@ -7,7 +7,7 @@ Run         Database                              Commit    Command             
 ==========  ====================================  ========  ==================================  ========
 top-so-4    top-touchup-1 (top-eco-2 touched up   3843336   ``make binner-gds                   131 min
             on its own extraction)                          signoff-top SIGNOFF_JOBS=8``
-top-so-5    the same database                     fdbbd39   ``signoff run signoff/binner.toml   see below
+top-so-5    the same database                     fdbbd39   ``signoff run signoff/binner.toml   119 min
                                                             -j 10 --out build/signoff_top5
                                                             --record``
 ==========  ====================================  ========  ==================================  ========
@@ -107,4 +107,15 @@ a clean clone, has not been made.
 
 top-so-5 ran after the pending rows binner:slack and binner:electrical were
 removed, with --record, so that runs/signoff.csv carries this database's
-figures.
+figures. It shared the machine with the project checks, ``make views`` and
+CI on a clean clone for its first 80 minutes::
+
+    SIGNOFF OPEN binner (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+SIGNOFF OPEN means that all that failed is on the pending list: at the top
+that is the mutant score alone (25 of 30 caught, the same five survivors).
+slack (30 of 30 items), electrical (13 of 13) and drc (3 of 3, the same
+sampled windows) passed with the figures of top-so-4. record wrote 18
+figures to runs/signoff.csv and compared none; the file now holds the
+top's figures of this database (cell area 4,913.94 um2, setup +40.2 ps,
+hold +10.0 ps, power 612.79 mW) in place of top-so-1's.

@@ -20,10 +20,11 @@ runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 ## Status
 
 The design is **not signed off**. The slice passes `signoff run` (run
-slice-so-6, on a slice rebuilt from an empty build folder). At the top, every
-sign-off group passes except the mutant score (run top-so-4 on the database of
-run top-touchup-1, commit 3843336): 25 of 30 mutants caught against 26, a miss
-that stands in `signoff/pending` (specification, section 12.3). Two project
+slice-so-6, on a slice rebuilt from an empty build folder). At the top,
+`signoff run` gives **SIGNOFF OPEN** (run top-so-5, commit fdbbd39, on the
+database of run top-touchup-1, commit 3843336): 28 groups pass, and all that
+fails is the mutant score, 25 of 30 mutants caught against 26, a miss that
+stands in `signoff/pending` (specification, section 12.3). Two project
 checks fail: clock insertion, 688.5 ps from the core port against 595 after
 four attempts, and the slice's utilization, 53.18% of the core against 53%.
 `make signoff` has not been run from a clean clone, and release 1.0 has not
@@ -77,8 +78,9 @@ samples, ir (1.84% against 1.9%), clocks, crossings, gatesim and rtl. It
 reported SIGNOFF FAIL because slack and electrical failed on their pending
 rows, which named nothing that fails and are removed, and because the
 figures recorded in `runs/signoff.csv` were those of top-so-1 (cell area
-outside the 2% band); run top-so-5 records them again with the rows removed
-(see its verdict in runs/signoff_6.rst). The project's flat timing check
+outside the 2% band). Run top-so-5, with the rows removed, recorded this
+database's figures there and gave SIGNOFF OPEN with only the mutant score
+open (runs/signoff_6.rst). The project's flat timing check
 passes in both modes on the same database (func: setup +11.1 ps at SS, hold
 +10.0 ps at FF), as do the cell-list, scan and reset checks.
 
