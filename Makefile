@@ -77,15 +77,23 @@ clean:
 # Both levels from a clean checkout to GDS, the sign-off command on each, the
 # slice first, and then the project's own checks. Every step runs even when
 # an earlier one fails, with its output in a log of its own, and the summary
-# gives each step's result and time. The top is built on the slice's own
-# views, never on the interim ones. The slice's sign-off needs only the
-# slice, so it runs beside the top's build (binner-gds), which reads only the
-# slice's views and GDS; the top's sign-off waits for both.
-SIGNOFF_STEPS  = slice-gds slice-views signoff-slice binner-gds signoff-top $(CHECK_TARGETS)
+# gives each step's result and time.
+#
+# The slice is routed globally first and its early views written from there
+# (slice-early-views). The top is then planned on those views, from its
+# floorplan to its first detailed route (binner-plan), while the slice routes
+# in detail and writes its own views. The top's repair, touch-up and GDS
+# (binner-gds) read the slice's own views, and start only once the two
+# abstracts are the same file. The slice's sign-off needs only the slice, so
+# it runs beside the top's repair; the top's sign-off waits for both, and has
+# the machine to itself. The project checks then run side by side.
+SIGNOFF_STEPS  = slice-early-views slice-gds slice-views binner-plan signoff-slice binner-gds \
+                 signoff-top $(CHECK_TARGETS)
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
-# Cores for each sign-off run: the slice's shares the machine with the top's
-# detailed route (12 threads)
-SIGNOFF_JOBS  ?= 6
+# Cores for the slice's sign-off, which shares the machine with the top's
+# repair (12 threads), and for the top's, which runs alone
+SIGNOFF_JOBS      ?= 6
+SIGNOFF_TOP_JOBS  ?= 14
 
 .PHONY: signoff-slice signoff-top
 
@@ -96,6 +104,7 @@ signoff:
 	  echo "=== $$1  (log $(SIGNOFF_LOGS)/$$1.log)"; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 SLICE_VIEWS=$(BUILD)/binner_slice \
+	       SLICE_PLAN_VIEWS=$(BUILD)/binner_slice_early \
 	       > $(SIGNOFF_LOGS)/$$1.log 2>&1; then \
 	    status=passed; \
 	  else \
@@ -106,16 +115,21 @@ signoff:
 	  printf "%-18s %-7s %5d min  %s\n" $$1 $$status $$minutes \
 	    "$$(grep -h -E '^SIGNOFF |^[a-z_]+ .*(PASS|FAIL)' $(SIGNOFF_LOGS)/$$1.log | tail -n 1)" \
 	    > $(SIGNOFF_LOGS)/$$1.result; \
+	  echo "=== $$1 ended: $$status after $$minutes min"; \
 	  test $$status = passed; \
 	}; \
-	step slice-gds; \
-	step slice-views; \
+	step slice-early-views; \
+	{ step slice-gds; step slice-views; } & slice=$$!; \
+	step binner-plan; \
+	wait $$slice; \
 	step signoff-slice & \
 	step binner-gds; \
 	wait; \
-	for name in signoff-top $(CHECK_TARGETS); do \
-	  step $$name; \
+	step signoff-top; \
+	for name in $(CHECK_TARGETS); do \
+	  step $$name & \
 	done; \
+	wait; \
 	failed=0; \
 	for name in $(SIGNOFF_STEPS); do \
 	  cat $(SIGNOFF_LOGS)/$$name.result >> $(SIGNOFF_LOGS)/summary.txt; \
@@ -130,7 +144,7 @@ signoff-slice:
 	$(SIGNOFF) run signoff/binner_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_slice
 
 signoff-top:
-	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_top
+	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff_top
 
 # -----------------------------------------------------------------------------
 # Hand-off views

@@ -61,7 +61,20 @@ BINNER_OPENROAD = env $(BINNER_ENV) openroad -no_init -exit -threads 4
 # Detailed routing is most of the top's run and runs alone, so it takes twelve
 BINNER_ROUTE_OPENROAD = env $(BINNER_ENV) openroad -no_init -exit -threads 12
 
-.PHONY: binner-trunk-trial binner-trunk-report binner-views binner-bumps binner-floorplan binner-place binner-cts binner-grt binner-route binner-gds binner-check \
+# The top is planned, from its floorplan to its first detailed route, on
+# SLICE_PLAN_VIEWS, and repaired, touched up and streamed on SLICE_VIEWS. Both
+# are the slice's own views unless make signoff plans the top on the early
+# views of the globally routed slice (slice-early-views) while the slice
+# routes. The abstract is in the top's database from its floorplan on, so the
+# repair starts only when the two abstracts are the same file byte for byte;
+# the timing models may differ, since every stage from the repair on reads
+# SLICE_VIEWS.
+SLICE_PLAN_VIEWS     ?= $(SLICE_VIEWS)
+BINNER_PLAN_ENV       = $(BINNER_ENV) SLICE_VIEWS=$(abspath $(SLICE_PLAN_VIEWS))
+BINNER_PLAN_OPENROAD  = env $(BINNER_PLAN_ENV) openroad -no_init -exit -threads 4
+BINNER_PLAN_ROUTE_OPENROAD = env $(BINNER_PLAN_ENV) openroad -no_init -exit -threads 12
+
+.PHONY: binner-trunk-trial binner-trunk-report binner-views binner-bumps binner-floorplan binner-place binner-cts binner-grt binner-plan binner-route binner-gds binner-check \
         binner-picture binner-always
 binner-always:
 
@@ -88,21 +101,23 @@ $(INTERIM_VIEWS)/views.stamp: $(SLICE_LATEST) flow/binner_slice.sdc $(BINNER_FLO
 binner-views: $(INTERIM_VIEWS)/views.stamp
 
 BINNER_VIEW_FILES = $(SLICE_VIEWS)/binner_slice.lef $(foreach tag,SS TT FF,$(SLICE_VIEWS)/binner_slice_$(tag).lib)
+BINNER_PLAN_VIEW_FILES = $(SLICE_PLAN_VIEWS)/binner_slice.lef \
+                         $(foreach tag,SS TT FF,$(SLICE_PLAN_VIEWS)/binner_slice_$(tag).lib)
 
 # Floorplan and power grid
 $(BINNER_BUILD)/floorplan.md5: binner-always $(BINNER_BUILD)/synth.v
-	$(call binner_checksum,$(BINNER_BUILD)/synth.v flow/binner.sdc $(BINNER_VIEW_FILES) \
+	$(call binner_checksum,$(BINNER_BUILD)/synth.v flow/binner.sdc $(BINNER_PLAN_VIEW_FILES) \
 	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/1_floorplan.tcl)
 
 $(BINNER_BUILD)/1_floorplan.odb: $(BINNER_BUILD)/floorplan.md5
 	@mkdir -p $(BINNER_BUILD)/logs
-	$(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/1_floorplan.log $(BINNER_FLOW)/1_floorplan.tcl
+	$(BINNER_PLAN_OPENROAD) -log $(BINNER_BUILD)/logs/1_floorplan.log $(BINNER_FLOW)/1_floorplan.tcl
 
 $(BINNER_BUILD)/pdn.md5: binner-always $(BINNER_BUILD)/1_floorplan.odb
 	$(call binner_checksum,$(BINNER_BUILD)/1_floorplan.odb $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/2_pdn.tcl)
 
 $(BINNER_BUILD)/2_pdn.odb: $(BINNER_BUILD)/pdn.md5
-	$(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/2_pdn.log $(BINNER_FLOW)/2_pdn.tcl
+	$(BINNER_PLAN_OPENROAD) -log $(BINNER_BUILD)/logs/2_pdn.log $(BINNER_FLOW)/2_pdn.tcl
 
 binner-floorplan: $(BINNER_BUILD)/2_pdn.odb
 
@@ -116,14 +131,14 @@ $(BINNER_BUILD)/scan.md5: binner-always $(BINNER_BUILD)/2_pdn.odb
 	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/3_scan.tcl $(BINNER_ROOT)/flow/scan_swap.tcl)
 
 $(BINNER_BUILD)/3_scan.odb: $(BINNER_BUILD)/scan.md5
-	$(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/3_scan.log $(BINNER_FLOW)/3_scan.tcl
+	$(BINNER_PLAN_OPENROAD) -log $(BINNER_BUILD)/logs/3_scan.log $(BINNER_FLOW)/3_scan.tcl
 
 $(BINNER_BUILD)/place.md5: binner-always $(BINNER_BUILD)/3_scan.odb
 	$(call binner_checksum,$(BINNER_BUILD)/3_scan.odb flow/binner.sdc \
 	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/4_place.tcl)
 
 $(BINNER_BUILD)/placed.odb: $(BINNER_BUILD)/place.md5
-	$(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/4_place.log $(BINNER_FLOW)/4_place.tcl
+	$(BINNER_PLAN_OPENROAD) -log $(BINNER_BUILD)/logs/4_place.log $(BINNER_FLOW)/4_place.tcl
 
 binner-place: $(BINNER_BUILD)/placed.odb
 
@@ -133,7 +148,7 @@ $(BINNER_BUILD)/cts.md5: binner-always $(BINNER_BUILD)/placed.odb
 	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/5_cts.tcl)
 
 $(BINNER_BUILD)/5_cts.odb: $(BINNER_BUILD)/cts.md5
-	$(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/5_cts.log $(BINNER_FLOW)/5_cts.tcl
+	$(BINNER_PLAN_OPENROAD) -log $(BINNER_BUILD)/logs/5_cts.log $(BINNER_FLOW)/5_cts.tcl
 
 binner-cts: $(BINNER_BUILD)/5_cts.odb
 
@@ -143,14 +158,14 @@ $(BINNER_BUILD)/grt.md5: binner-always $(BINNER_BUILD)/5_cts.odb
 	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/6_grt.tcl)
 
 $(BINNER_BUILD)/6_grt.odb: $(BINNER_BUILD)/grt.md5
-	$(BINNER_OPENROAD) -log $(BINNER_BUILD)/logs/6_grt.log $(BINNER_FLOW)/6_grt.tcl
+	$(BINNER_PLAN_OPENROAD) -log $(BINNER_BUILD)/logs/6_grt.log $(BINNER_FLOW)/6_grt.tcl
 
 $(BINNER_BUILD)/route.md5: binner-always $(BINNER_BUILD)/6_grt.odb
 	$(call binner_checksum,$(BINNER_BUILD)/6_grt.odb flow/binner.sdc \
 	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/7_route.tcl $(BINNER_ROOT)/flow/eco.tcl)
 
 $(BINNER_BUILD)/droute.odb: $(BINNER_BUILD)/route.md5
-	$(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/7_route.log $(BINNER_FLOW)/7_route.tcl
+	$(BINNER_PLAN_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/7_route.log $(BINNER_FLOW)/7_route.tcl
 
 $(BINNER_BUILD)/droute.spef: $(BINNER_BUILD)/droute.odb
 
@@ -159,9 +174,10 @@ $(BINNER_BUILD)/droute.spef: $(BINNER_BUILD)/droute.odb
 # extraction, and its markers, fill and extraction again (final.*)
 $(BINNER_BUILD)/eco.md5: binner-always $(BINNER_BUILD)/droute.odb
 	$(call binner_checksum,$(BINNER_BUILD)/droute.odb $(BINNER_BUILD)/droute.spef flow/binner.sdc \
-	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_eco.tcl $(BINNER_ROOT)/flow/eco.tcl)
+	  $(BINNER_VIEW_FILES) $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_eco.tcl $(BINNER_ROOT)/flow/eco.tcl)
 
 $(BINNER_BUILD)/eco.odb: $(BINNER_BUILD)/eco.md5
+	$(BINNER_FLOW)/same_abstract.sh $(SLICE_PLAN_VIEWS)/binner_slice.lef $(SLICE_VIEWS)/binner_slice.lef
 	$(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/8_eco.log $(BINNER_FLOW)/8_eco.tcl
 
 $(BINNER_BUILD)/clean.md5: binner-always $(BINNER_BUILD)/eco.odb
@@ -192,6 +208,9 @@ $(BINNER_BUILD)/final.odb: $(BINNER_BUILD)/touchup_clean.md5
 $(BINNER_BUILD)/final.def $(BINNER_BUILD)/final.spef $(BINNER_BUILD)/final.v: $(BINNER_BUILD)/final.odb
 
 binner-grt: $(BINNER_BUILD)/6_grt.odb
+
+# The top planned and routed once, on SLICE_PLAN_VIEWS
+binner-plan: $(BINNER_BUILD)/droute.odb
 
 binner-route: $(BINNER_BUILD)/final.odb
 

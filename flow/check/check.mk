@@ -33,12 +33,12 @@ checks:
 # Flat timing
 # ---------------------------------------------------------------------------
 # Both levels' final netlists and parasitics from their sign-off runs, one
-# sta session for each mode and corner.
+# sta session for each mode and corner, the four side by side.
 CHECK_FLAT_ENV = CHECK_PLATFORM=$(APPROVED_PLATFORM) CHECK_TOP_DIR=$(CHECK_TOP) \
                  CHECK_SLICE_DIR=$(CHECK_SLICE) CHECK_SDC=flow/binner.sdc
 
 check-flat: $(APPROVED_CELLS)
-	@failed=0; \
+	@pids=""; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    $(CHECK_FLAT_ENV) SIGNOFF_MODE=$$mode CHECK_CORNER=$$corner \
@@ -46,9 +46,11 @@ check-flat: $(APPROVED_CELLS)
 	      CHECK_RESULT=$(CHECK_BUILD)/flat_timing_$${mode}_$$corner.txt \
 	      $(CHECK_SESSION) "flat_timing $$mode $$corner" $(CHECK_BUILD)/flat_timing_$${mode}_$$corner.txt \
 	      $(CHECK_BUILD)/flat/$${mode}_$$corner.log 3600 \
-	      $(CHECK_STA) flow/check/flat_timing.tcl || failed=1; \
+	      $(CHECK_STA) flow/check/flat_timing.tcl & pids="$$pids $$!"; \
 	  done; \
 	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
@@ -156,6 +158,9 @@ check-selftest: $(APPROVED_CELLS)
 	  "scan_ports scan_ports_bad FAIL" -- \
 	  $(CHECK_SCAN_PORTS) --top scan_ports_bad --netlist tests/cases/scan/scan_ports_bad.v \
 	  --result $(SELFTEST)/scan_ports.txt || failed=1; \
+	$(SELFTEST_EXPECT) same-abstract "same_abstract FAIL: the top was planned on" -- \
+	  flow/binner/same_abstract.sh tests/cases/area/binner_slice.lef tests/cases/abstract/binner_slice_taller.lef \
+	  || failed=1; \
 	$(SELFTEST_EXPECT) check-reset "flush_valid is 0*x$$" "reset_four_state FAIL checked" -- \
 	  flow/check/reset_check.sh $(SELFTEST)/reset_four_state.txt $(SELFTEST)/reset \
 	  tests/cases/reset_x_bad.sv || failed=1; \

@@ -12,6 +12,14 @@ set tag    [dict get {slow SS typical TT fast FF} $corner]
 
 read_slice_corners [list $corner]
 
+# The views go into the slice's build folder, or into SLICE_VIEW_DIR for the
+# early views of the globally routed slice
+set view_dir $build
+if {[info exists ::env(SLICE_VIEW_DIR)]} {
+  set view_dir $::env(SLICE_VIEW_DIR)
+}
+file mkdir $view_dir
+
 # Views are normally written from the extracted final database. SLICE_VIEW_SOURCE
 # = 6_grt writes early views from the globally routed database instead, timed
 # on global-route estimates, so that the top can start before detailed routing.
@@ -43,11 +51,11 @@ if {!$::env(BLOCK_VIEWS)} {
   utl::error FLW 791 "Views must be written with BLOCK_VIEWS=1"
 }
 write_timing_model -library_name binner_slice_$tag -cell_name binner_slice \
-  $build/binner_slice_$tag.lib
+  $view_dir/binner_slice_$tag.lib
 
 # -----------------------------------------------------------------------------
 # Abstract
 # -----------------------------------------------------------------------------
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/binner_slice.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/binner_slice.lef
 }

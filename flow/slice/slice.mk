@@ -11,7 +11,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 OPENROAD       ?= openroad
 
 .PHONY: slice-synth slice-floorplan slice-place slice-check slice-ci \
-        slice-cts slice-route slice-gds slice-views
+        slice-cts slice-route slice-gds slice-views slice-early-views
 
 # Each stage depends on a checksum file that changes only when the content of
 # one of its inputs changes, so a touched but unchanged file redoes nothing.
@@ -214,3 +214,25 @@ $(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef \
 	touch $@
 
 slice-views: $(SLICE_BUILD)/views.stamp
+
+# Early views of the globally routed slice, timed on global-route estimates,
+# on which the top is planned up to its first detailed route while the slice
+# routes (SLICE_PLAN_VIEWS in binner.mk). The three corners run side by side,
+# each in a session of its own.
+SLICE_EARLY_VIEWS := $(SLICE_ROOT)/build/binner_slice_early
+
+$(SLICE_EARLY_VIEWS)/views.stamp: $(SLICE_BUILD)/6_grt.odb $(SLICE_SDC) $(SLICE_FLOW)/8_views.tcl
+	@mkdir -p $(SLICE_EARLY_VIEWS)/logs
+	@rm -f $@
+	pids=""; \
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  SLICE_CORNER=$$corner SLICE_VIEW_SOURCE=6_grt SLICE_VIEW_DIR=$(SLICE_EARLY_VIEWS) BLOCK_VIEWS=1 \
+	    $(SLICE_OPENROAD) -log $(SLICE_EARLY_VIEWS)/logs/8_views_$$corner.log $(SLICE_FLOW)/8_views.tcl \
+	    > /dev/null & pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed -eq 0
+	touch $@
+
+slice-early-views: $(SLICE_EARLY_VIEWS)/views.stamp
