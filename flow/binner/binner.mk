@@ -171,7 +171,9 @@ $(BINNER_BUILD)/droute.spef: $(BINNER_BUILD)/droute.odb
 
 # Slew and hold repair on the routed top, then the router's markers, fill and
 # extraction in a session of their own (repaired.*); a touch-up on that
-# extraction, and its markers, fill and extraction again (final.*)
+# extraction, and its markers, fill and extraction again (touched.*); two more
+# rounds, each on the extraction of the one before, that repair setup as well
+# (touched2.*, final.*)
 $(BINNER_BUILD)/eco.md5: binner-always $(BINNER_BUILD)/droute.odb
 	$(call binner_checksum,$(BINNER_BUILD)/droute.odb $(BINNER_BUILD)/droute.spef flow/binner.sdc \
 	  $(BINNER_VIEW_FILES) $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_eco.tcl $(BINNER_ROOT)/flow/eco.tcl)
@@ -201,9 +203,35 @@ $(BINNER_BUILD)/touchup_clean.md5: binner-always $(BINNER_BUILD)/touchup.odb
 	$(call binner_checksum,$(BINNER_BUILD)/touchup.odb $(BINNER_BUILD)/reports/9_touchup_drc.rpt flow/binner.sdc \
 	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_eco_clean.tcl $(BINNER_ROOT)/flow/eco.tcl)
 
-$(BINNER_BUILD)/final.odb: $(BINNER_BUILD)/touchup_clean.md5
-	CLEAN_FROM=touchup CLEAN_TO=final \
+$(BINNER_BUILD)/touched.odb: $(BINNER_BUILD)/touchup_clean.md5
+	CLEAN_FROM=touchup CLEAN_TO=touched \
 	  $(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/9_touchup_clean.log $(BINNER_FLOW)/8_eco_clean.tcl
+
+$(BINNER_BUILD)/touched.spef: $(BINNER_BUILD)/touched.odb
+
+# The second and third rounds of the touch-up, each on the extraction of the
+# round before (9_touchup.tcl, TOUCHUP_ROUND)
+define binner_touchup_round
+$(BINNER_BUILD)/touchup$(1).md5: binner-always $(BINNER_BUILD)/$(2).odb
+	$$(call binner_checksum,$(BINNER_BUILD)/$(2).odb $(BINNER_BUILD)/$(2).spef flow/binner.sdc \
+	  $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/9_touchup.tcl $(BINNER_ROOT)/flow/eco.tcl)
+
+$(BINNER_BUILD)/touchup$(1).odb: $(BINNER_BUILD)/touchup$(1).md5
+	TOUCHUP_ROUND=$(1) \
+	  $$(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/9_touchup$(1).log $(BINNER_FLOW)/9_touchup.tcl
+
+$(BINNER_BUILD)/touchup$(1)_clean.md5: binner-always $(BINNER_BUILD)/touchup$(1).odb
+	$$(call binner_checksum,$(BINNER_BUILD)/touchup$(1).odb $(BINNER_BUILD)/reports/9_touchup$(1)_drc.rpt \
+	  flow/binner.sdc $(BINNER_FLOW)/load.tcl $(BINNER_FLOW)/8_eco_clean.tcl $(BINNER_ROOT)/flow/eco.tcl)
+
+$(BINNER_BUILD)/$(3).odb: $(BINNER_BUILD)/touchup$(1)_clean.md5
+	CLEAN_FROM=touchup$(1) CLEAN_TO=$(3) \
+	  $$(BINNER_ROUTE_OPENROAD) -log $(BINNER_BUILD)/logs/9_touchup$(1)_clean.log $(BINNER_FLOW)/8_eco_clean.tcl
+
+$(BINNER_BUILD)/$(3).spef: $(BINNER_BUILD)/$(3).odb
+endef
+$(eval $(call binner_touchup_round,2,touched,touched2))
+$(eval $(call binner_touchup_round,3,touched2,final))
 
 $(BINNER_BUILD)/final.def $(BINNER_BUILD)/final.spef $(BINNER_BUILD)/final.v: $(BINNER_BUILD)/final.odb
 
