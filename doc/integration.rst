@@ -390,7 +390,14 @@ four-state reset check passes, and utilization fails at 53.18% of the core again
 cell-list report is clean on both hand-off netlists and both routed databases
 (section 1). The following have not been run.
 
-- ``make signoff`` from a clean checkout. Its steps ran one by one.
+- ``make signoff`` from a clean checkout of the present flow. Run
+  make-signoff-2 made one at commit cc561b3 in 139 minutes (the slice signed
+  off, the top failed on setup, on one clock pin's slew and on two repeaters'
+  slew); the touch-up rounds that commit bdceab3 adds were run by hand on its
+  database and signed off in run top-so-6 (only the recorded figures and the
+  mutant score fail). The views and figures in this document are still those
+  of slice-so-6 and top-so-4; no views were written from these newer
+  databases.
 - A sign-off run that passes at the top: the mutant score stays open.
 - Any chip-level tool on the block's LEF, Liberty or SDC. The Liberty models were
   written on the flow's own extraction of the final database, and the SPEF files

@@ -58,6 +58,11 @@ top-so-3          691eb92   sign-off    +39.8      0.0       -3.3    0         0
 top-touchup-1     3843336   repair      +33.9      0.0       +10.0   0         0      slew 0/0 SS/FF   `top_touchup_1.rst`_
 top-so-4          3843336   sign-off    +40.2      0.0       +10.0   0         0      4,914 (spine)    `signoff_6.rst`_
 top-so-5          fdbbd39   sign-off    +40.2      0.0       +10.0   0         0      OPEN: mutants    `signoff_6.rst`_
+make-signoff-1    cc561b3   stopped     --         --        --      --        --     out of memory    `make_signoff_2.rst`_
+make-signoff-2    cc561b3   sign-off    -43.0      -3.434    +10.0   0         0      FAIL (top)       `make_signoff_2.rst`_
+top-touchup-2     bdceab3*  repair      +84.9      0.0       +7.7    0         0      slew 0/0 SS/FF   `make_signoff_2.rst`_
+top-so-6          bdceab3   sign-off    +65.6      0.0       +7.7    0         0      FAIL: record     `make_signoff_2.rst`_
+top-so-7          bdceab3   stopped     --         --        --      --        --     out of memory    `make_signoff_2.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -93,3 +98,4 @@ top-so-5          fdbbd39   sign-off    +40.2      0.0       +10.0   0         0
 .. _signoff_5.rst: signoff_5.rst
 .. _top_touchup_1.rst: top_touchup_1.rst
 .. _signoff_6.rst: signoff_6.rst
+.. _make_signoff_2.rst: make_signoff_2.rst

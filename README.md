@@ -15,20 +15,40 @@ eight times. The top (`binner`) holds the eight slices and a central spine with
 the broadcast, flush merge, release minimum and AHB registers. The core clock
 runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
-![Routed top, run top-touchup-1](runs/top_touchup_1.png)
+![Routed top, run top-touchup-2](runs/top_touchup_2.png)
 
 ## Status
 
-The design is **not signed off**. The slice passes `signoff run` (run
-slice-so-6, on a slice rebuilt from an empty build folder). At the top,
-`signoff run` gives **SIGNOFF OPEN** (run top-so-5, commit fdbbd39, on the
-database of run top-touchup-1, commit 3843336): 28 groups pass, and all that
-fails is the mutant score, 25 of 30 mutants caught against 26, a miss that
-stands in `signoff/pending` (specification, section 12.3). Two project
-checks fail: clock insertion, 688.5 ps from the core port against 595 after
-four attempts, and the slice's utilization, 53.18% of the core against 53%.
-`make signoff` has not been run from a clean clone, and release 1.0 has not
-been made.
+The design is **not signed off**. The slice passes `signoff run` (runs
+slice-so-6 and make-signoff-2). At the top, the latest run, top-so-6 (commit
+bdceab3, on the database of top-touchup-2), passes 28 groups, among them
+slack (setup +65.6 ps at SS, hold +7.7 ps at FF), electrical, clocks, drc and
+lvs, and gives **SIGNOFF FAIL** only on its record: `runs/signoff.csv` holds
+top-so-5's setup slack (+40.2 ps), and the run that was to record the new
+figures (top-so-7) was killed by the kernel out of memory. Both the record
+and the mutant score stand in `signoff/pending`. Two project checks fail: clock insertion, 673.2 ps
+from the core port against 595 after four attempts (check-clock on
+make-signoff-2), and the slice's utilization, 53.18% of the core against 53%.
+Release 1.0 has not been made.
+
+`make signoff` from a clean clone. Run make-signoff-2 (commit cc561b3) built
+both levels from an empty build folder, signed them off and ran the project
+checks in 139 minutes (runs/make_signoff_2.rst): the top is planned on early
+views of the globally routed slice while the slice routes, its first detailed
+route stops after the router's first iteration, since the repair routes the
+whole top again, and its sign-off has the machine to itself. The slice signed
+off as in slice-so-6. The top failed on setup (-43.0 ps at SS behind two hold
+buffers that the touch-up's repair had taken as bare wire), on one clock pin's
+slew (107.4 ps at TT against 60, a register the tree builder had hung on a
+branch 100 um away) and on two repeaters' slew. Commit bdceab3 adds two more
+rounds to the touch-up, each on the extraction of the round before; run by
+hand on make-signoff-2's database (top-touchup-2) they gave setup +84.9 ps
+and hold +7.7 ps in the flow, and top-so-6 judged the result. A clean clone's
+`make signoff` of bdceab3 has not been run; it should take about three hours.
+
+The paragraphs below describe the RTL changes after the freeze and the
+earlier runs, on the flow of commit 4120049, which would have taken about
+seven and a half hours from a clean clone and never ran whole.
 
 The RTL changed after the freeze at e350278, each change with a report behind
 it: the slice's port registers lost their reset and the live tracker picks the
@@ -113,25 +133,25 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 1.25 ns | setup +7.9 ps at SS, hold +7.6 ps at FF (sign-off, both modes) | slice-so-6, d5fb402 |
-| Core clock, top | 1.25 ns | setup +40.2 ps at SS, hold +10.0 ps at FF (sign-off, both modes) | top-so-4, 3843336 (top-touchup-1) |
-| Fabric clock | 2.5 ns | setup and hold met at every corner | top-so-4, 3843336 |
+| Core clock, top | 1.25 ns | setup +65.6 ps at SS, hold +7.7 ps at FF (sign-off, both modes) | top-so-6, bdceab3 (top-touchup-2) |
+| Fabric clock | 2.5 ns | setup and hold met at every corner | top-so-6, bdceab3 |
 | Slice cells | 26,000 planned, 52,000 ceiling | 39,918 synthesized, 42,476 placed (LANES = 2) | slice-so-6, d5fb402 |
-| Top cells | 12,000 planned | 24,163 synthesized, slices as black boxes (sign-off's size check passed) | top-so-4, 3843336 |
+| Top cells | 12,000 planned | 24,163 synthesized, slices as black boxes (sign-off's size check passed) | top-so-6, bdceab3 |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
 | Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | slice-so-6, d5fb402 |
 | Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | top-route-5, a644596 |
-| Slice utilization | 53% of the core at placement | 53.18% (placement input), 54.51% routed (open) | check-area on slice-route-3, which slice-route-5 repeats |
-| SLVT share per level | at most 35% | slice 17.1%, top 4.2% of cells | check-area on slice-route-3 and top-route-5 (global route) |
+| Slice utilization | 53% of the core at placement | 53.18% (placement input), 54.51% routed (open) | check-area on slice-route-3, which slice-route-5 and make-signoff-2 repeat |
+| SLVT share per level | at most 35% | slice 17.1%, top 4.3% of cells | check-area on make-signoff-2 and top-touchup-2 |
 | `prim_rate_pct` | at least 95 | 100 | slice-so-6, d5fb402 |
 | `append_rate_pct` | at least 95 | 100 | slice-so-6, d5fb402 |
 | `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | slice-so-6, d5fb402 |
 | `flush_latency_cycles` | at most 17 | 9 | slice-so-6, d5fb402 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-6, d5fb402; function checks, b18deb7; top-so-4, 3843336 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-6, d5fb402; function checks, b18deb7; top-so-6, bdceab3 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches (slice) | slice-so-6, d5fb402 |
-| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 688.5 ps from the core port: slice clock pins at 387.3 to 405.3 ps on routed wires, 283.8 ps inside the slice; best 686.7 ps (top-so-2); slice registers at a mean of 233.2 ps after the slice pin (open after four attempts, see Status) | check-clock on top-so-4, 3843336; top-so-2; slice-so-6 |
-| Clock skew | 100 ps overall, 60 ps in a slice | 95.7 ps overall; 77.6 ps over the slice's registers in check-clock, 70.7 ps in the slice's sign-off (open against 60) | check-clock on top-so-4, 3843336; slice-so-6 |
-| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.84% (11.6 mV) | slice-so-6; top-so-4, 3843336 |
-| Channels between slices | at most 12 um | 10.84 um | check-area on top-route-5 |
+| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 673.2 ps from the core port, 283.6 ps inside the slice (open after four attempts, see Status); before: 688.5 ps (top-so-4), 686.7 ps (top-so-2) | check-clock in make-signoff-2, cc561b3, and on top-so-6, bdceab3 |
+| Clock skew | 100 ps overall, 60 ps in a slice | 88.4 ps overall; 77.6 ps over the slice's registers in check-clock, 70.7 ps in the slice's sign-off (open against 60) | check-clock on top-so-6, bdceab3; slice-so-6 |
+| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.84% (11.6 mV) | slice-so-6; top-so-6, bdceab3 |
+| Channels between slices | at most 12 um | 10.84 um | check-area on top-touchup-2 |
 
 ## Running
 
@@ -151,7 +171,8 @@ steps that passed and failed.
 | `make slice-place` | slice synthesis, floorplan, grid, scan, placement and picture |
 | `make slice-cts`, `slice-route`, `slice-gds`, `slice-views` | the slice's clock tree, routing with the repair stage on the routed database, GDS, LEF and Liberty |
 | `make binner-place`, `binner-cts`, `binner-grt`, `binner-route`, `binner-gds` | the top's floorplan to GDS, on the slice views named by `SLICE_VIEWS` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the project's checks (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the project's checks (hours, outside CI): the top is planned to its first detailed route on the early views of the globally routed slice while the slice routes, and repaired, touched up and streamed on the slice's own views |
+| `make slice-early-views`, `binner-plan SLICE_PLAN_VIEWS=build/binner_slice_early` | the two halves of that overlap: the globally routed slice's abstract and Liberty in `build/binner_slice_early`, and the top from its floorplan to its first detailed route on them |
 | `make checks`, `check-selftest` | the project's own checks (flat timing, clock insertion and skew, cell list, area, scan shift, scan-port structure, four-state reset), and each shown failing on a bad input |
 | `make views` | the hand-off views of both levels in `build/handoff`, found from each level's sign-off run, with the cell-list report on every netlist and routed database |
 | `make top-views` | the top's LEF and Liberty at SS, TT and FF, one session a corner |
@@ -193,8 +214,8 @@ best routed databases, with the misses listed in `signoff/pending`.
 
 `make views` last ran on the databases of runs slice-so-6 and top-so-4 (28
 files in `build/handoff`, the cell-list report clean on both hand-off netlists
-and both routed databases; runs/signoff_6.rst). As the flow stands, a clean
-clone's `make signoff` takes about seven and a half hours on this machine:
-the slice to its views (about 100 minutes), then the top to its final
-database (about 200 minutes), the top's sign-off (about 130 minutes) and the
-project's checks.
+and both routed databases; runs/signoff_6.rst). A clean clone's `make signoff`
+took 139 minutes on this machine at commit cc561b3 (run make-signoff-2), and
+should take about 35 minutes more at bdceab3, whose touch-up has two more
+rounds. The run must have the machine to itself: beside CI's function checks
+it ran out of memory (make-signoff-1).
