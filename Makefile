@@ -91,9 +91,14 @@ SIGNOFF_STEPS  = slice-early-views slice-gds slice-views binner-plan signoff-sli
                  signoff-top $(CHECK_TARGETS)
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 # Cores for the slice's sign-off, which shares the machine with the top's
-# repair (12 threads), and for the top's, which runs alone
+# repair (12 threads), and for the top's, which runs alone. At 10 jobs the
+# top's sign-off left 10 GB of the machine's 47 free (top-so-8); at 14, with
+# the project checks beside it, the kernel killed it (top-so-7).
 SIGNOFF_JOBS      ?= 6
-SIGNOFF_TOP_JOBS  ?= 14
+SIGNOFF_TOP_JOBS  ?= 10
+# --record here rewrites runs/signoff.csv with the run's figures (a release
+# run: make signoff SIGNOFF_RECORD=--record); empty, the run compares them
+SIGNOFF_RECORD    ?=
 
 .PHONY: signoff-slice signoff-top
 
@@ -141,10 +146,12 @@ signoff:
 	test $$failed -eq 0
 
 signoff-slice:
-	$(SIGNOFF) run signoff/binner_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_slice
+	$(SIGNOFF) run signoff/binner_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	  --out $(BUILD)/signoff_slice
 
 signoff-top:
-	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff_top
+	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) \
+	  --out $(BUILD)/signoff_top
 
 # -----------------------------------------------------------------------------
 # Hand-off views
