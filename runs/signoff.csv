@@ -4,19 +4,19 @@ binner,bench_flush_accept_to_beat_cycles,21
 binner,bench_flush_latency_cycles,9
 binner,bench_flush_rate_pct,98.2
 binner,bench_prim_rate_pct,100
-binner,cell_area_um2,4913.94
+binner,cell_area_um2,4949.01
 binner,core_area_um2,249257
 binner,die_area_um2,251583
 binner,excepted_endpoints,374
 binner,exceptions,9
-binner,hold_slack_ns,0.01
+binner,hold_slack_ns,0.007676
 binner,max_delays_ns,1.25
 binner,period_ns,1.25
-binner,power_mw,612.791
-binner,setup_slack_ns,0.040187
+binner,power_mw,612.897
+binner,setup_slack_ns,0.065615
 binner,synth_cells,24163
 binner,timed_endpoints,34484
-binner,wire_length_um,542339
+binner,wire_length_um,545048
 binner_slice,bench_append_rate_pct,100
 binner_slice,bench_flush_accept_to_beat_cycles,21
 binner_slice,bench_flush_latency_cycles,9
