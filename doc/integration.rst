@@ -121,40 +121,40 @@ inside a slice.
 The port budgets of section 2.1 count from the mean clock arrival at the block's
 port registers, so a neighbour meets them when its own registers see the clock at
 that arrival. The measured arrivals and the skew among the port registers are
-listed below, from sign-off run top-so-4 (the repaired top of run top-touchup-1), with
+listed below, from the top's sign-off in run make-signoff-3 (release 1.0), with
 the limit of port skew in the func mode.
 
 ==============  ======  =============  ===========  ==============
 Clock           Corner  Mean arrival   Port skew    Limit of skew
 ==============  ======  =============  ===========  ==============
-``core_clk``    SS      589.7 ps       16.5 ps      62.5 ps
-``core_clk``    TT      468.8 ps       20.2 ps      62.5 ps
-``core_clk``    FF      397.8 ps       24.7 ps      62.5 ps
-``fabric_clk``  SS      156.5 ps       5.1 ps       125 ps
-``fabric_clk``  TT      111.9 ps       5.3 ps       125 ps
-``fabric_clk``  FF      88.2 ps        5.6 ps       125 ps
+``core_clk``    SS      589.3 ps       41.9 ps      62.5 ps
+``core_clk``    TT      470.8 ps       33.6 ps      62.5 ps
+``core_clk``    FF      400.8 ps       28.4 ps      62.5 ps
+``fabric_clk``  SS      155.7 ps       2.9 ps       125 ps
+``fabric_clk``  TT      111.0 ps       2.8 ps       125 ps
+``fabric_clk``  FF      87.3 ps        2.9 ps       125 ps
 ==============  ======  =============  ===========  ==============
 
 The project's clock check measures the whole core clock tree flat at SS, slice
-registers and memories included. Its figures on the outputs of runs slice-so-6 and
-top-so-4 are given below, with two figures of the sign-off runs. Insertion is over
+registers and memories included. Its figures on the databases of run
+make-signoff-3 are given below, with two figures of that run's sign-off. Insertion is over
 its limit, so the 595 ps that the neighbours assume does not hold; skew is within
 its limit.
 
 =====================================  ===================  ==========  ==========================
 Figure                                 Measured             Limit       Source
 =====================================  ===================  ==========  ==========================
-Insertion, core port to any sink       592.8 to 688.5 ps    595 ps      clock check
-Skew over all sinks                    95.7 ps              100 ps      clock check
-Slice clock pins                       387.3 to 405.3 ps                clock check
-Insertion inside a slice               283.2 to 283.8 ps    350 ps      clock check
+Insertion, core port to any sink       584.8 to 673.2 ps    595 ps      clock check
+Skew over all sinks                    88.4 ps              100 ps      clock check
+Slice clock pins                       379.2 to 390.0 ps                clock check
+Insertion inside a slice               283.1 to 283.6 ps    350 ps      clock check
 Skew inside a slice                    77.6 ps              80 ps       clock check
-Skew inside a slice, registers only    70.7 ps              80 ps       sign-off, slice-so-6
-Clock slew of the top at TT            36.8 ps              60 ps       sign-off, top-so-4
+Skew inside a slice, registers only    70.7 ps              80 ps       slice sign-off
+Clock slew of the top at TT            35.2 ps              60 ps       top sign-off
 =====================================  ===================  ==========  ==========================
 
-The slice clock pins are 57 to 75 ps later than the trunk's 330 ps budget. On
-global routes the trunk reached them at 300.6 to 302.1 ps (run top-route-6); the
+The slice clock pins are 49 to 60 ps later than the trunk's 330 ps budget. On
+global routes the trunk reached them at 310.7 to 313.3 ps in the same run; the
 routed trunk leaves M6 for M5 and M4 where the supply grid's via stacks stand,
 which takes two to three times its estimated wire delay. Four attempts are recorded in the project's run
 records; a neighbour that must match the block's insertion should take the
@@ -223,7 +223,7 @@ reset                                          one wait states until the reset e
 The testbench asserts each reset alone in mid-traffic and makes these accesses in
 its core_reset and fabric_reset runs, and a further run overlaps both resets by the
 shortest allowed time. All pass on the RTL and on the synthesized and final netlists
-in run top-so-1. The project's four-state simulation finds no unknown control output
+in the top's sign-off of run make-signoff-3. The project's four-state simulation finds no unknown control output
 in the 600 cycles after reset.
 
 5. Scan
@@ -236,26 +236,28 @@ through the top flops of column k/4. Chain 16 holds the fabric-domain flops. Clo
 gates take their test enable from ``scan_en``. ``scan_en`` must be 0 in functional
 operation, and with it low ``scan_out`` has no function.
 
-The chains of the final top of run top-route-4 are listed below with their lengths
-in flops, from the top's chain file and the slice's four chains of 1,977, 1,977,
-1,977 and 1,978 flops. The binner interface (section 2.6) gives the order of the
-segments within a chain.
+The chains of the final top of run make-signoff-3 are listed below with their
+lengths in flops, as the project's scan-shift simulation measured them. The slice's
+four chains hold 1,983, 1,983, 1,983 and 1,984 flops. The binner interface
+(section 2.6) gives the order of the segments within a chain.
 
-=========  =======  ===============  ==========  =======
-Chains     Clock    Slices           Top flops   Length
-=========  =======  ===============  ==========  =======
-0 to 2     core     0 and 4          434         4,388
-3          core     0 and 4          434         4,390
-4 to 6     core     1 and 5          727         4,681
-7          core     1 and 5          728         4,684
-8 to 10    core     2 and 6          346         4,300
-11         core     2 and 6          346         4,302
-12 to 14   core     3 and 7          301         4,255
-15         core     3 and 7          301         4,257
-16         fabric   none             147         147
-=========  =======  ===============  ==========  =======
+=========  =========  =========  ===========  =========  ==========
+Chains     Clock      Slices     Top flops    Length     Inverted
+=========  =========  =========  ===========  =========  ==========
+0 to 2     core       0 and 4    434          4,400      no
+3          core       0 and 4    434          4,402      no
+4 to 6     core       1 and 5    784          4,750      no
+7          core       1 and 5    785          4,753      yes
+8, 10      core       2 and 6    365          4,331      yes
+9          core       2 and 6    366          4,332      no
+11         core       2 and 6    366          4,334      no
+12, 14     core       3 and 7    225          4,191      yes
+13         core       3 and 7    226          4,192      no
+15         core       3 and 7    226          4,194      no
+16         fabric     none       147          147        yes
+=========  =========  =========  ===========  =========  ==========
 
-Only chain 16 has an odd length, so only its data leaves inverted. The project's
+The chains of odd length leave their data inverted. The project's
 scan-shift simulation shifts every chain of both final netlists by its listed
 length with the expected inversion.
 
@@ -284,18 +286,17 @@ below.
 ========  ======  ============================  ==========  =============
 Level     Net     Drop                          Limit       Run
 ========  ======  ============================  ==========  =============
-Slice     VDD     0.29% (1.8 mV)                0.6%        slice-so-2
-Slice     VSS     0.35% (2.2 mV)                0.6%        slice-so-2
-Slice     worse   0.32% (1.99 mV)               0.6%        slice-so-6
-Top       worse   1.84% (11.6 mV)               1.9%        top-so-4
+Slice     VDD     0.32% (1.99 mV)               0.6%        make-signoff-3
+Slice     VSS     0.29% (1.84 mV)               0.6%        make-signoff-3
+Top       VDD     1.77% (11.2 mV)               1.9%        make-signoff-3
+Top       VSS     1.84% (11.6 mV)               1.9%        make-signoff-3
 ========  ======  ============================  ==========  =============
 
-Sign-off computed the power on the testbench's workload at SS as 75.3 mW a slice,
-66.6 mW of it in the memories, and 612.79 mW for the block in run top-so-4 (612.75 mW
-in top-so-3, the first whole run on a repaired routed top). Its static drop, 1.84% on
-the worse net, is the drop that top-pdn-1 had found with the present grid on an older
-routing (1.77% on VDD, 1.84% on VSS). The grid of run top-route-4 dropped 5.66% on VDD and 6.34% on
-VSS (run top-so-1).
+Sign-off computed the power on the testbench's workload at SS as 75.35 mW a slice,
+66.6 mW of it in the memories, and 612.90 mW for the block in run make-signoff-3.
+The top's drop is the one that top-pdn-1 had found with the present grid on an older
+routing. The grid of run top-route-4 dropped 5.66% on VDD and 6.34% on VSS (run
+top-so-1).
 
 7. Slice placement
 ==================
@@ -349,10 +350,10 @@ following figures therefore rest on that model and are estimates.
 
 - Setup and hold of every path into or out of a memory at SS and FF, in the slice
   and in the slice's Liberty views that the top is timed on.
-- The memory power (66.6 mW of the slice's 75.3 mW), the block's 612.3 mW, and the
+- The memory power (66.6 mW of the slice's 75.35 mW), the block's 612.90 mW, and the
   static IR drop of both levels, which is computed from that power.
 - The clock arrival at the memory clock pins, whose load comes from that model, and
-  with it the slice skew of 131.0 ps.
+  with it the slice skew of 77.6 ps over registers and memories.
 
 The memories are abstracts without layout, so they are empty cells in both GDS
 files. DRC and the traced connectivity check stop at their boundaries, and the
@@ -361,43 +362,39 @@ chip's memory compiler must supply their layout.
 9. What was run
 ===============
 
-Both levels ran the sign-off command whole in the func and shift modes. The
-slice is signed off; the top is not. The verdicts are given below.
+Release 1.0 comes from run make-signoff-3: ``make signoff`` in a clean clone of
+commit 28b71e6 with an empty build folder. It rebuilt both levels, ran the sign-off
+command whole on each in the func and shift modes, and ran the project's checks.
+The slice is signed off; the top is not. The verdicts are given below.
 
-===========  ==================================  ===========================================
-Run          Database                            Verdict and open items
-===========  ==================================  ===========================================
-slice-so-6   slice-route-5, repaired, built      PASS in both modes: setup +7.9 ps at SS,
-             from an empty build folder          hold +7.6 ps at FF
-top-so-4     top-touchup-1: top-eco-2 touched    FAIL. 26 groups pass (slack, electrical,
-             up on its own extraction            lvs, routing, ir, clocks, crossings, rtl,
-                                                 equiv, drc on its sampled windows among
-                                                 them); slack and electrical failed only on
-                                                 their pending rows (removed), record on the
-                                                 figures recorded from top-so-1; mutants 25
-                                                 of 30 open
-top-so-5     the same database, with those       OPEN. 28 groups pass; all that fails is the
-             pending rows removed                mutant score (25 of 30), on its pending row
-===========  ==================================  ===========================================
+============  ==================================  ===========================================
+Run           Database                            Verdict and open items
+============  ==================================  ===========================================
+slice sign-   the slice of make-signoff-3         PASS in both modes, 28 groups: setup
+off                                               +7.9 ps at SS, hold +7.6 ps at FF
+top sign-off  the top of make-signoff-3, on the   FAIL. 28 groups pass (slack, electrical,
+              slice's own views                   clocks, ir, drc on its sampled windows,
+                                                  lvs, routing, equiv, rtl, gatesim among
+                                                  them); mutants 25 of 30 open; record
+                                                  failed on its stale pending row
+top-so-9      the same databases, on commit       OPEN. 29 groups pass, the record among
+              3477e7e (record written, the row    them; only the mutant score (25 of 30)
+              removed)                            is open
+============  ==================================  ===========================================
 
-The project's own checks ran on these databases: the cell list is clean on every
+The project's own checks ran on the same databases: the cell list is clean on every
 netlist and routed database of both levels, the 4 slice chains and 17 top chains
 shift their listed lengths, the scan ports reach only scan data pins, the
-four-state reset check passes, and utilization fails at 53.18% of the core against
-53%. The clock and flat-timing checks are reported in section 3 and in the README.
+four-state reset check passes, flat timing passes in both modes at SS and FF (func:
+setup +11.1 ps at SS, hold +4.5 ps at FF), clock insertion fails at 673.2 ps
+against 595 ps (section 3), and utilization fails at 53.18% of the core against
+53%.
 
-``make views`` ran on the databases of runs slice-so-6 and top-so-4, and its
-cell-list report is clean on both hand-off netlists and both routed databases
-(section 1). The following have not been run.
+``make views`` ran on the databases of make-signoff-3, with the top's sign-off
+run top-so-9, and wrote the 28 files of section 1. Its cell-list report is clean on
+both hand-off netlists and both routed databases. The following have not been run.
 
-- ``make signoff`` from a clean checkout of the present flow. Run
-  make-signoff-2 made one at commit cc561b3 in 139 minutes (the slice signed
-  off, the top failed on setup, on one clock pin's slew and on two repeaters'
-  slew); the touch-up rounds that commit bdceab3 adds were run by hand on its
-  database and signed off in run top-so-6 (only the recorded figures and the
-  mutant score fail). The views and figures in this document are still those
-  of slice-so-6 and top-so-4; no views were written from these newer
-  databases.
+- ``signoff run --release``, since the top is not signed off.
 - A sign-off run that passes at the top: the mutant score stays open.
 - Any chip-level tool on the block's LEF, Liberty or SDC. The Liberty models were
   written on the flow's own extraction of the final database, and the SPEF files

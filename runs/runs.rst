@@ -63,6 +63,10 @@ make-signoff-2    cc561b3   sign-off    -43.0      -3.434    +10.0   0         0
 top-touchup-2     bdceab3*  repair      +84.9      0.0       +7.7    0         0      slew 0/0 SS/FF   `make_signoff_2.rst`_
 top-so-6          bdceab3   sign-off    +65.6      0.0       +7.7    0         0      FAIL: record     `make_signoff_2.rst`_
 top-so-7          bdceab3   stopped     --         --        --      --        --     out of memory    `make_signoff_2.rst`_
+top-so-8          53de28f   stopped     --         --        --      --        --     machine lost     `make_signoff_3.rst`_
+make-signoff-3    28b71e6   sign-off    +65.6      0.0       +7.7    0         0      FAIL: record     `make_signoff_3.rst`_
+slice-util-1      draft     placement   +5.8       0.0       --      --        --     52.08% (trial)   `slice_util_1.rst`_
+top-so-9          3477e7e   sign-off    +65.6      0.0       +7.7    0         0      OPEN: mutants    `make_signoff_3.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -99,3 +103,5 @@ top-so-7          bdceab3   stopped     --         --        --      --        -
 .. _top_touchup_1.rst: top_touchup_1.rst
 .. _signoff_6.rst: signoff_6.rst
 .. _make_signoff_2.rst: make_signoff_2.rst
+.. _make_signoff_3.rst: make_signoff_3.rst
+.. _slice_util_1.rst: slice_util_1.rst

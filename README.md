@@ -15,114 +15,40 @@ eight times. The top (`binner`) holds the eight slices and a central spine with
 the broadcast, flush merge, release minimum and AHB registers. The core clock
 runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
-![Routed top, run top-touchup-2](runs/top_touchup_2.png)
+![Routed top, run make-signoff-3 (the same picture as top-touchup-2's)](runs/top_touchup_2.png)
 
 ## Status
 
-The design is **not signed off**. The slice passes `signoff run` (runs
-slice-so-6 and make-signoff-2). At the top, the latest run, top-so-6 (commit
-bdceab3, on the database of top-touchup-2), passes 28 groups, among them
-slack (setup +65.6 ps at SS, hold +7.7 ps at FF), electrical, clocks, drc and
-lvs, and gives **SIGNOFF FAIL** only on its record: `runs/signoff.csv` holds
-top-so-5's setup slack (+40.2 ps), and the run that was to record the new
-figures (top-so-7) was killed by the kernel out of memory. Both the record
-and the mutant score stand in `signoff/pending`. Two project checks fail: clock insertion, 673.2 ps
-from the core port against 595 after four attempts (check-clock on
-make-signoff-2), and the slice's utilization, 53.18% of the core against 53%.
-Release 1.0 has not been made.
+The design is **not signed off**. Release 1.0 comes from run make-signoff-3, one
+`make signoff` in a clean clone of commit 28b71e6 with an empty build folder, which
+rebuilt both levels, signed each off and ran the project's checks in 166 minutes
+(runs/make_signoff_3.rst).
 
-`make signoff` from a clean clone. Run make-signoff-2 (commit cc561b3) built
-both levels from an empty build folder, signed them off and ran the project
-checks in 139 minutes (runs/make_signoff_2.rst): the top is planned on early
-views of the globally routed slice while the slice routes, its first detailed
-route stops after the router's first iteration, since the repair routes the
-whole top again, and its sign-off has the machine to itself. The slice signed
-off as in slice-so-6. The top failed on setup (-43.0 ps at SS behind two hold
-buffers that the touch-up's repair had taken as bare wire), on one clock pin's
-slew (107.4 ps at TT against 60, a register the tree builder had hung on a
-branch 100 um away) and on two repeaters' slew. Commit bdceab3 adds two more
-rounds to the touch-up, each on the extraction of the round before; run by
-hand on make-signoff-2's database (top-touchup-2) they gave setup +84.9 ps
-and hold +7.7 ps in the flow, and top-so-6 judged the result. A clean clone's
-`make signoff` of bdceab3 has not been run; it should take about three hours.
+- The slice (`binner_slice`) is signed off: **SIGNOFF PASS** in the func and shift
+  modes, 28 groups, with setup +7.9 ps at SS, hold +7.6 ps at FF, clock slew
+  29.7 ps at TT, static IR drop 0.32% and no DRC marker.
+- The top (`binner`) is not. Its sign-off passes 28 groups, among them slack (setup
+  +65.6 ps at SS, hold +7.7 ps at FF in both modes), electrical, clocks, IR drop
+  (1.84%), DRC, LVS, equivalence and the gate-level bench. The mutant score, 25 of
+  30 caught against 26, stays open after three analyses of the five survivors.
+  The release run wrote the top's figures to `runs/signoff.csv` and failed its
+  record group only on the pending row that it made stale. Commit 3477e7e removes
+  the row, and run top-so-9 judged the same databases on it: **SIGNOFF OPEN**, 29
+  groups passed, every recorded figure within its band, and only the mutant score
+  open.
+- Two of the project's checks fail. Clock insertion is 673.2 ps from the core port
+  against 595 ps after four attempts: the routed trunk leaves M6 under the supply
+  grid's via stacks, so the slice clock pins come at 379 to 390 ps against the
+  trunk's 330 ps budget. The slice's utilization at placement is 53.18% of the core
+  against 53%. Run slice-util-1 found the cause and, in trials at placement, a cut
+  of 33 um2 of the 46 needed; two further cuts were found and not tried, and any
+  of them needs both levels rebuilt and signed off again (runs/slice_util_1.rst).
+- Flat timing, the cell list, scan shift and scan ports, and the four-state reset
+  check pass.
 
-The paragraphs below describe the RTL changes after the freeze and the
-earlier runs, on the flow of commit 4120049, which would have taken about
-seven and a half hours from a clean clone and never ran whole.
-
-The RTL changed after the freeze at e350278, each change with a report behind
-it: the slice's port registers lost their reset and the live tracker picks the
-retiring entry a cycle ahead (f7cd59b, setup), the top's scan chains run
-through the slices in the RTL and two pairs of equal registers are kept apart
-(a644596, equiv and rtl), `ahb_hreadyout` comes from one register, and a new
-bench check catches a live-tracker mutant (b18deb7).
-
-Slice. Run slice-route-5 built the slice from an empty build folder with the
-committed stages (commit 7745fd0) in 101 minutes at 8 threads: synthesis,
-floorplan, scan, placement, a clock tree built by hand, routing, and the repair
-on the routed database in two sessions (7_eco.tcl, then 7_eco_clean.tcl, which
-clears the incremental router's 130 markers). Every figure repeats those of
-slice-route-3 and slice-route-4 (runs/slice_route_5.rst). It was signed off in
-run slice-so-6 (commit d5fb402): **SIGNOFF PASS** at the slice level, in the
-func and shift modes, 29 groups passed, with +7.9 ps setup at SS, +7.6 ps hold
-at FF, clock slew 29.7 ps at TT, static IR drop 0.32% and no DRC marker
-(runs/signoff_4.rst). The project's area check still fails by 0.18 points: the
-placement input fills 53.18% of the core against 53% (54.51% routed).
-
-Top. Run top-route-7 built the top from an empty build folder on the views of
-slice-route-5 (commit d5fb402) to its routed database: global routing without
-overflow, slice clock pins at 300.6 to 302.1 ps on global routes, detailed
-routing in 60 minutes at 12 threads with no violation (runs/top_route_7.rst).
-The repair on that routed database runs in two rounds, each followed by a
-session that clears the router's markers, fills and extracts
-(8_eco_clean.tcl):
-
-- 8_eco.tcl (run top-eco-2, commit 691eb92) splits the SE pins of 107 scan
-  enable nets behind 350 buffers, repairs slew and hold on the parasitics of
-  the first route (31 buffers, 13 resized drivers, 498 hold buffers) and
-  routes the whole top again in detail, 47 minutes at 12 threads, no marker
-  (runs/top_eco_1.rst). Its sign-off (top-so-3, runs/signoff_5.rst) found
-  slew over the limit on 6 pins that only the new wires had put there, and
-  hold -3.3 ps at FF on 18 prim_data input-port paths.
-- 9_touchup.tcl (run top-touchup-1, commit 3843336) repairs again on the
-  extraction of those new wires: slew (3 resized, 11 buffers), and hold with
-  every referenced minimum input delay set 15 ps earlier, since the flow's
-  timer reads the reference pin's latency 14 ps later than sign-off does
-  (279 hold buffers); it routes only the 583 touched nets, 17 minutes, no
-  marker (runs/top_touchup_1.rst).
-
-top-so-4 judged top-touchup-1 (runs/signoff_6.rst): 26 groups passed, among
-them slack (setup +40.2 ps at SS, hold +10.0 ps at FF in both modes),
-electrical (no slew miss at any corner), lvs, routing, drc on the windows it
-samples, ir (1.84% against 1.9%), clocks, crossings, gatesim and rtl. It
-reported SIGNOFF FAIL because slack and electrical failed on their pending
-rows, which named nothing that fails and are removed, and because the
-figures recorded in `runs/signoff.csv` were those of top-so-1 (cell area
-outside the 2% band). Run top-so-5, with the rows removed, recorded this
-database's figures there and gave SIGNOFF OPEN with only the mutant score
-open (runs/signoff_6.rst). The project's flat timing check
-passes in both modes on the same database (func: setup +11.1 ps at SS, hold
-+10.0 ps at FF), as do the cell-list, scan and reset checks.
-
-Clock insertion. top-route-7 found the cause of the miss: the trunk's 96 nm
-wire on M6 does not fit between the M6 pads of the grid's via stacks (the
-layer's spacing table asks 72 nm beside any wire over 32 nm), so the trunk
-drops to M4 under every M7 supply strap and its long runs take two to three
-times their estimated delay. The fourth attempt, a trial with the trunk at
-the minimum width (32 nm) on the same routed database (trunk-width-1), brought
-the slice clock pins from 384.6-403.2 ps to 369.7-380.4 ps, still 40 to 50 ps
-over the trunk's 330 ps budget, with 63 router markers; the narrow trunk still
-ran much of its length on M5 and M4, and it is not in the flow. M8 cannot carry it: its spacing table asks 1 um beside the
-2 um supply straps, which have 1 um between them.
-
-The RTL changes moved the top's mutant draw, which CI's function checks use:
-its bench catches 25 of 30 against 26 (the slice's own draw passes). Of the five
-survivors two are equivalent, one needs 4.2 million words and two are masked or
-unreachable at the top's ports (specification, section 12.3). The miss stands
-in `signoff/pending`.
-
-Open items, each with its figure and run, stand in `signoff/pending`; the
-project's own checks are listed there under keys without a colon.
+Each open item stands in `signoff/pending` with its figure, run and cause; the
+project's own checks are listed there under keys without a colon. The runs that
+led here are listed in runs/runs.rst, each with its record.
 
 ## Targets and results
 
@@ -132,26 +58,26 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.25 ns | setup +7.9 ps at SS, hold +7.6 ps at FF (sign-off, both modes) | slice-so-6, d5fb402 |
-| Core clock, top | 1.25 ns | setup +65.6 ps at SS, hold +7.7 ps at FF (sign-off, both modes) | top-so-6, bdceab3 (top-touchup-2) |
-| Fabric clock | 2.5 ns | setup and hold met at every corner | top-so-6, bdceab3 |
-| Slice cells | 26,000 planned, 52,000 ceiling | 39,918 synthesized, 42,476 placed (LANES = 2) | slice-so-6, d5fb402 |
-| Top cells | 12,000 planned | 24,163 synthesized, slices as black boxes (sign-off's size check passed) | top-so-6, bdceab3 |
+| Core clock, slice | 1.25 ns | setup +7.9 ps at SS, hold +7.6 ps at FF (sign-off, both modes) | make-signoff-3, 28b71e6 |
+| Core clock, top | 1.25 ns | setup +65.6 ps at SS, hold +7.7 ps at FF (sign-off, both modes) | make-signoff-3, 28b71e6; top-so-9, 3477e7e |
+| Fabric clock | 2.5 ns | setup and hold met at every corner | make-signoff-3, 28b71e6 |
+| Slice cells | 26,000 planned, 52,000 ceiling | 39,918 synthesized, 42,476 placed (LANES = 2) | make-signoff-3, 28b71e6 |
+| Top cells | 12,000 planned | 24,163 synthesized, slices as black boxes (sign-off's size check passed) | make-signoff-3, 28b71e6 |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
-| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | slice-so-6, d5fb402 |
-| Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | top-route-5, a644596 |
-| Slice utilization | 53% of the core at placement | 53.18% (placement input), 54.51% routed (open) | check-area on slice-route-3, which slice-route-5 and make-signoff-2 repeat |
-| SLVT share per level | at most 35% | slice 17.1%, top 4.3% of cells | check-area on make-signoff-2 and top-touchup-2 |
-| `prim_rate_pct` | at least 95 | 100 | slice-so-6, d5fb402 |
-| `append_rate_pct` | at least 95 | 100 | slice-so-6, d5fb402 |
-| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | slice-so-6, d5fb402 |
-| `flush_latency_cycles` | at most 17 | 9 | slice-so-6, d5fb402 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 and 16 of 20 (open, see Status) | slice-so-6, d5fb402; function checks, b18deb7; top-so-6, bdceab3 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches (slice) | slice-so-6, d5fb402 |
-| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 673.2 ps from the core port, 283.6 ps inside the slice (open after four attempts, see Status); before: 688.5 ps (top-so-4), 686.7 ps (top-so-2) | check-clock in make-signoff-2, cc561b3, and on top-so-6, bdceab3 |
-| Clock skew | 100 ps overall, 60 ps in a slice | 88.4 ps overall; 77.6 ps over the slice's registers in check-clock, 70.7 ps in the slice's sign-off (open against 60) | check-clock on top-so-6, bdceab3; slice-so-6 |
-| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32%; top 1.84% (11.6 mV) | slice-so-6; top-so-6, bdceab3 |
-| Channels between slices | at most 12 um | 10.84 um | check-area on top-touchup-2 |
+| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | make-signoff-3, 28b71e6 |
+| Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | make-signoff-3, 28b71e6 |
+| Slice utilization | 53% of the core at placement | 53.18% (placement input), 54.51% routed (open); 52.08% in a trial at placement | check-area in make-signoff-3, 28b71e6; slice-util-1 |
+| SLVT share per level | at most 35% | slice 17.1%, top 4.3% of cells | check-area in make-signoff-3, 28b71e6 |
+| `prim_rate_pct` | at least 95 | 100 | make-signoff-3, 28b71e6 |
+| `append_rate_pct` | at least 95 | 100 | make-signoff-3, 28b71e6 |
+| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | make-signoff-3, 28b71e6 |
+| `flush_latency_cycles` | at most 17 | 9 | make-signoff-3, 28b71e6 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 (open) and 16 of 20 | make-signoff-3, 28b71e6 |
+| Coverage | 90% of lines and branches | slice 99.8% of lines, 99.7% of branches; top 99.2% and 99.4% | make-signoff-3, 28b71e6 |
+| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 673.2 ps from the core port (open after four attempts), 283.6 ps inside the slice; slice clock pins at 379.2 to 390.0 ps | check-clock in make-signoff-3, 28b71e6 |
+| Clock skew | 100 ps overall, 60 ps in a slice | 88.4 ps overall; 77.6 ps over the slice's registers and memories in check-clock, 70.7 ps over its registers in the slice's sign-off (open against 60) | check-clock and slice sign-off in make-signoff-3, 28b71e6 |
+| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32% (1.99 mV); top 1.84% (11.6 mV) | make-signoff-3, 28b71e6 |
+| Channels between slices | at most 12 um | 10.84 um | check-area in make-signoff-3, 28b71e6 |
 
 ## Running
 
@@ -171,7 +97,7 @@ steps that passed and failed.
 | `make slice-place` | slice synthesis, floorplan, grid, scan, placement and picture |
 | `make slice-cts`, `slice-route`, `slice-gds`, `slice-views` | the slice's clock tree, routing with the repair stage on the routed database, GDS, LEF and Liberty |
 | `make binner-place`, `binner-cts`, `binner-grt`, `binner-route`, `binner-gds` | the top's floorplan to GDS, on the slice views named by `SLICE_VIEWS` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the project's checks (hours, outside CI): the top is planned to its first detailed route on the early views of the globally routed slice while the slice routes, and repaired, touched up and streamed on the slice's own views |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the project's checks (hours, outside CI): the top is planned to its first detailed route on the early views of the globally routed slice while the slice routes, and repaired, touched up and streamed on the slice's own views; with `SIGNOFF_RECORD=--record` both sign-off runs rewrite `runs/signoff.csv` with their figures, as a release run does |
 | `make slice-early-views`, `binner-plan SLICE_PLAN_VIEWS=build/binner_slice_early` | the two halves of that overlap: the globally routed slice's abstract and Liberty in `build/binner_slice_early`, and the top from its floorplan to its first detailed route on them |
 | `make checks`, `check-selftest` | the project's own checks (flat timing, clock insertion and skew, cell list, area, scan shift, scan-port structure, four-state reset), and each shown failing on a bad input |
 | `make views` | the hand-off views of both levels in `build/handoff`, found from each level's sign-off run, with the cell-list report on every netlist and routed database |
@@ -206,16 +132,23 @@ for `make model`.
 
 ## Release 1.0
 
-Release 1.0 has not been made. It is to be the commit of one `make signoff`
-run from a clean clone that rebuilds both levels, runs `signoff` on each and
-the project's own checks, and `make views` then writes the hand-off views from
-that run's databases. Until both levels sign off, the release goes on from the
-best routed databases, with the misses listed in `signoff/pending`.
+Release 1.0 is commit 3477e7e: the design, flow and checks of commit 28b71e6,
+which run make-signoff-3 built from a clean clone, with that run's figures
+recorded in `runs/signoff.csv`. It is not signed off: the slice passes
+`signoff run`, the top gives SIGNOFF OPEN on the mutant score (top-so-9), and
+the project's clock-insertion and utilization checks fail, each listed in
+`signoff/pending` with its best figure, cause and attempts. `signoff run
+--release` was not run, since the top is not signed off.
 
-`make views` last ran on the databases of runs slice-so-6 and top-so-4 (28
-files in `build/handoff`, the cell-list report clean on both hand-off netlists
-and both routed databases; runs/signoff_6.rst). A clean clone's `make signoff`
-took 139 minutes on this machine at commit cc561b3 (run make-signoff-2), and
-should take about 35 minutes more at bdceab3, whose touch-up has two more
-rounds. The run must have the machine to itself: beside CI's function checks
-it ran out of memory (make-signoff-1).
+The release contains, for each level, the hand-off views that `make views`
+writes into `build/handoff` from the databases of make-signoff-3 and the
+sign-off runs that judged them: GDS with fill, LEF abstract, Liberty at SS, TT
+and FF, the final netlist, SPEF for each corner, the SDC of the func and shift
+modes, a clean cell-list report and a manifest of sources and checksums. The
+views are rebuilt from the committed files with `make signoff` and `make
+views`; none of them is committed. The integration notes (doc/integration.rst)
+describe the block to the chip team with the figures of the same runs.
+
+The release run needs the machine to itself (15 cores, 47 GB): beside CI's
+function checks a build ran out of memory (make-signoff-1), and the top's
+sign-off runs at 10 jobs.
