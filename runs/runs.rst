@@ -66,6 +66,7 @@ top-so-7          bdceab3   stopped     --         --        --      --        -
 top-so-8          53de28f   stopped     --         --        --      --        --     machine lost     `make_signoff_3.rst`_
 make-signoff-3    28b71e6   sign-off    +65.6      0.0       +7.7    0         0      FAIL: record     `make_signoff_3.rst`_
 slice-util-1      draft     placement   +5.8       0.0       --      --        --     52.08% (trial)   `slice_util_1.rst`_
+slice-util-2      draft     placement   -5.8       -0.008    --      --        --     52.89% (trial)   `slice_util_1.rst`_
 top-so-9          3477e7e   sign-off    +65.6      0.0       +7.7    0         0      OPEN: mutants    `make_signoff_3.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 

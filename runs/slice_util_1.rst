@@ -1,6 +1,6 @@
-==========================================================
-Slice utilization: cause and three attempts (slice-util-1)
-==========================================================
+===================================================================
+Slice utilization: cause and trials (slice-util-1 and slice-util-2)
+===================================================================
 
 The project's area check holds the slice's placement input (database
 3_scan: scan-swapped synthesized cells and the 14 memories over the
@@ -8,7 +8,8 @@ The project's area check holds the slice's placement input (database
 RTL changes after the freeze gives 53.18%, about 46 um2 of cells too many
 (cells 6,129 um2, macros 7,443.7 um2). The trials below ran in a clone of
 commit 28b71e6 at two threads, each judged at placement (SS, ideal clocks);
-none was routed. Their changes were drafts and are not committed.
+none was routed. The changes of section 2 were drafts and are not committed;
+the combined change of section 3 is kept as runs/slice_util_2.patch.
 
 1. Cause
 ========
@@ -85,13 +86,51 @@ The same netlist with another scan order moved the worst register-to-register
 slack by 57 ps (baseline against trial 1), so placement figures this close
 are within that noise.
 
-3. What follows
+3. Three real cuts together (slice-util-2)
+==========================================
+
+The second trial's register cut was combined with the two savings that the
+cause had shown, in a clone of commit b654c53 (whose slice is that of 28b71e6)
+at four threads. The change is runs/slice_util_2.patch, which is not applied
+to the flow:
+
+- the second trial's RTL change (33 um2);
+- one tie cell for each register-file write mask: after the floorplan's tie
+  repair, every mask pin of a register file joins the net of its
+  ``wmask_in[0]`` and the other 63 tie cells go (11.0 um2, TIEHI cells 266 to
+  14). The pins of one mask stand within 9 um of each other, and TIEHIx1 has
+  no capacitance or fanout limit and no timing arc;
+- constants folded across kept module boundaries (the flow's
+  ``SYNTH_OPT_HIER = 1``), which reaches the link queues' tied ports and high
+  data bits (29 um2 at 3_scan; the link queues 21.8 to 14.7 um2 each).
+
+The results are listed below against the baseline.
+
+==============================  ===========  ===========
+Item                            Baseline     Combined
+==============================  ===========  ===========
+Utilization (placement input)   53.18% FAIL  52.89% PASS
+Cells at 3_scan                 6,129 um2    6,056 um2
+Placement WNS / TNS at SS       -18.4 ps     -5.8 ps / -0.008 ns
+Worst register-to-register      +37.7 ps     +32.3 ps
+Register endpoints under 100    118          152
+==============================  ===========  ===========
+
+The slice is 28 um2 under the limit. A Yosys equivalence check of the RTL
+against the clone's HEAD proved 25,954 of 25,954 points, the bench passed
+(15 of 15, the same figures), the design checks and the floorplan check
+passed, and ``signoff run --early`` on the placed slice passed its checks. The
+two failing endpoints at placement are output ports (``st_idle``, ``fl_valid``),
+of the same shape as the baseline's worst path. Equivalence, rtl and gatesim
+were also run with the placed database standing in for a routed one, as early
+evidence only, and passed.
+
+4. What follows
 ===============
 
-Two further real savings were found and not tried: one tie cell for each
-register-file write mask instead of 256 (about 11 um2), and folding the link
-queues' constant inputs, which the kept module boundary stops synthesis from
-doing (15 to 20 um2 estimated). With the second trial they would make about
-59 to 64 um2 against the 46 needed. Each changes the slice after the freeze,
-so it needs the slice rebuilt and signed off again, and the top on its views;
-that was not done in release 1.0's session.
+The combined change passes at placement but was not routed, and the register
+endpoints under 100 ps rose from 118 to 152, within the 57 ps of noise that
+the scan order alone gave. It changes the slice after the freeze, so it needs
+both levels rebuilt and signed off again (about three hours with ``make
+signoff``), and the mutants and coverage run on the new RTL. That was not done
+in release 1.0's session, and the release keeps the slice of 28b71e6.

@@ -40,9 +40,10 @@ rebuilt both levels, signed each off and ran the project's checks in 166 minutes
   against 595 ps after four attempts: the routed trunk leaves M6 under the supply
   grid's via stacks, so the slice clock pins come at 379 to 390 ps against the
   trunk's 330 ps budget. The slice's utilization at placement is 53.18% of the core
-  against 53%. Run slice-util-1 found the cause and, in trials at placement, a cut
-  of 33 um2 of the 46 needed; two further cuts were found and not tried, and any
-  of them needs both levels rebuilt and signed off again (runs/slice_util_1.rst).
+  against 53%. Runs slice-util-1 and -2 found the cause and three real cuts that
+  together give 52.89% at placement (runs/slice_util_1.rst); they change the slice
+  after the freeze, were not routed, and are not in the release, since both levels
+  would need to be rebuilt and signed off again.
 - Flat timing, the cell list, scan shift and scan ports, and the four-state reset
   check pass.
 
@@ -66,7 +67,7 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
 | Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | make-signoff-3, 28b71e6 |
 | Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | make-signoff-3, 28b71e6 |
-| Slice utilization | 53% of the core at placement | 53.18% (placement input), 54.51% routed (open); 52.08% in a trial at placement | check-area in make-signoff-3, 28b71e6; slice-util-1 |
+| Slice utilization | 53% of the core at placement | 53.18% (placement input), 54.51% routed (open); 52.89% in a trial at placement, not routed | check-area in make-signoff-3, 28b71e6; slice-util-2, draft |
 | SLVT share per level | at most 35% | slice 17.1%, top 4.3% of cells | check-area in make-signoff-3, 28b71e6 |
 | `prim_rate_pct` | at least 95 | 100 | make-signoff-3, 28b71e6 |
 | `append_rate_pct` | at least 95 | 100 | make-signoff-3, 28b71e6 |
