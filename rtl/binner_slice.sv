@@ -404,10 +404,16 @@ module binner_slice #(
   // The flush engine registers the transfer, so that fl_ready reaches only the
   // output stage. Its references are taken from the output register a cycle
   // late, which is safe because a retire never comes within two cycles of a send.
-  logic [127:0] beat_refs;
+  // Only the valid flag and the epoch (seq[23:8]) of each reference are kept,
+  // because the tracker reads nothing else.
+  logic [3:0]  beat_valid;
+  logic [63:0] beat_epoch;
 
   always_ff @(posedge core_clk) begin
-    beat_refs <= fl_data[127:0];
+    for (int reference = 0; reference < 4; reference++) begin
+      beat_valid[reference]          <= fl_data[32*reference + 31];
+      beat_epoch[16*reference +: 16] <= fl_data[32*reference + 8 +: 16];
+    end
   end
 
   live_tracker u_live_tracker (
@@ -428,7 +434,8 @@ module binner_slice #(
     .newest_valid           (newest_valid),
     .newest_seq             (newest_seq),
     .beat_sent              (beat_sent),
-    .beat_refs              (beat_refs),
+    .beat_valid             (beat_valid),
+    .beat_epoch             (beat_epoch),
     .retire                 (retire),
     .walk_request           (walk_request),
     .walk_accept            (walk_accept),

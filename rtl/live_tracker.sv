@@ -28,7 +28,8 @@ module live_tracker (
 
   // Beats sent and retired
   input  logic         beat_sent,
-  input  logic [127:0] beat_refs,
+  input  logic [3:0]   beat_valid,
+  input  logic [63:0]  beat_epoch,
   input  logic         retire,
 
   // Release-span walk
@@ -75,7 +76,7 @@ module live_tracker (
   always_comb begin
     for (int reference = 0; reference < 4; reference++) begin
       logic [15:0] distance;
-      distance             = beat_refs[32*reference + 8 +: 16] - base;
+      distance             = beat_epoch[16*reference +: 16] - base;
       sent_fold[reference] = (distance >= 16'(EPOCHS)) | (advance & (distance == '0));
     end
   end
@@ -95,8 +96,8 @@ module live_tracker (
 
     always_ff @(posedge entry_clk) begin
       for (int reference = 0; reference < 4; reference++) begin
-        stored_valid[reference] <= beat_refs[32*reference + 31];
-        stored_slot[reference]  <= beat_refs[32*reference + 8 +: 4];
+        stored_valid[reference] <= beat_valid[reference];
+        stored_slot[reference]  <= beat_epoch[16*reference +: 4];
       end
     end
 
@@ -124,17 +125,6 @@ module live_tracker (
     end
 
     assign flight_fold_next[entry] = fold_next;
-  end
-
-  // Attributes, last flags and low sequence bits are not needed
-  logic unused_reference_bits;
-
-  always_comb begin
-    unused_reference_bits = 1'b0;
-    for (int reference = 0; reference < 4; reference++) begin
-      unused_reference_bits = unused_reference_bits ^ (^beat_refs[32*reference + 24 +: 7])
-                            ^ (^beat_refs[32*reference +: 8]);
-    end
   end
 
   logic [3:0] read_next;

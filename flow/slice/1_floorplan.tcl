@@ -74,6 +74,36 @@ set tie_lib [get_name [get_property [get_lib_cells */TIELOx1_ASAP7_75t_L] librar
 repair_tie_fanout $tie_lib/TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout $tie_lib/TIEHIx1_ASAP7_75t_L/H
 
+# Register-file write masks
+# The repair above gives each of the 256 mask pins a tie cell of its own. The
+# pins of one mask stand together on the macro's pin edge, so one tie cell
+# drives the whole mask of each register file.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set mask_net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {![string match {wmask_in*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$mask_net eq "NULL"} {
+      set mask_net $net
+      continue
+    }
+    set driver [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    set tie    [[lindex $driver 0] getInst]
+    if {[llength $driver] != 1 || ![string match TIEHI* [[$tie getMaster] getName]]} {
+      utl::error FLW 718 "[$inst getName] [[$iterm getMTerm] getName] is not tied high alone"
+    }
+    $iterm disconnect
+    $iterm connect $mask_net
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Port edge
 # -----------------------------------------------------------------------------

@@ -48,5 +48,9 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1250
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 
+# Constants at a kept module's ports are folded into it. The link queues'
+# unused ports and high data bits are tied where the allocator instantiates them.
+export SYNTH_OPT_HIER          = 1
+
 # Clock gates are the wrapper's own ICG instances, not inferred by Yosys
 export SYNTH_CANONICALIZE_TCL  = $(SLICE_ROOT)/flow/slice/synth_clock_gates.tcl
