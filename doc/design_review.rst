@@ -174,3 +174,22 @@ R17   A copy of the next retire's entry can miss a fold.  serious   The copy tak
       slot instead of the fold counter, and the slice               least two cycles after the transfer. The      the fold.
       report stays below the newest number.                         merge returns it after three.
 ====  ==================================================  ========  ============================================  ====================================
+
+4. Sent-reference register
+==========================
+
+To bring the slice under its utilization target, the register that holds the
+references of each sent beat for the live tracker was cut from 128 bits to the
+68 that the tracker reads: the valid flag and the epoch (sequence bits 23 to 8)
+of each of the four references. The change was checked bit by bit against
+sections 4.8 and 6.1, and the row below gives the one failing case looked for.
+
+====  ==================================================  ========  ============================================  ====================================
+Row   Failing case                                        Severity  Fix                                           Covered by
+====  ==================================================  ========  ============================================  ====================================
+R18   A bit that the tracker reads is left out of the     minor     None needed. The dropped bits (last flag,     RTL equivalence of the slice before
+      register, or reaches it a cycle late, so a fold               attributes, sequence bits 7 to 0) drove no    and after the cut (25,954 of 25,954
+      or a retire is counted against the wrong epoch.               logic, and the register keeps its single      points, slice-util-2); bench runs
+                                                                    stage without reset, so the tracker sees      test=release_fold and
+                                                                    the same bits in the same cycle.              test=release_span
+====  ==================================================  ========  ============================================  ====================================
