@@ -68,6 +68,9 @@ make-signoff-3    28b71e6   sign-off    +65.6      0.0       +7.7    0         0
 slice-util-1      draft     placement   +5.8       0.0       --      --        --     52.08% (trial)   `slice_util_1.rst`_
 slice-util-2      draft     placement   -5.8       -0.008    --      --        --     52.89% (trial)   `slice_util_1.rst`_
 top-so-9          3477e7e   sign-off    +65.6      0.0       +7.7    0         0      OPEN: mutants    `make_signoff_3.rst`_
+make-signoff-4    e0f1b73   sign-off    +27.2      0.0       +10.0   0         6      FAIL: routing    `make_signoff_4.rst`_
+ndr-spacing-1     draft     repair      --         --        --      0         2      trial            `make_signoff_4.rst`_
+ndr-spacing-2     draft     repair      --         --        --      0         0      trial            `make_signoff_4.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -105,4 +108,5 @@ top-so-9          3477e7e   sign-off    +65.6      0.0       +7.7    0         0
 .. _signoff_6.rst: signoff_6.rst
 .. _make_signoff_2.rst: make_signoff_2.rst
 .. _make_signoff_3.rst: make_signoff_3.rst
+.. _make_signoff_4.rst: make_signoff_4.rst
 .. _slice_util_1.rst: slice_util_1.rst

@@ -9,7 +9,8 @@ RTL changes after the freeze gives 53.18%, about 46 um2 of cells too many
 (cells 6,129 um2, macros 7,443.7 um2). The trials below ran in a clone of
 commit 28b71e6 at two threads, each judged at placement (SS, ideal clocks);
 none was routed. The changes of section 2 were drafts and are not committed;
-the combined change of section 3 is kept as runs/slice_util_2.patch.
+the combined change of section 3 is commit e0f1b73, which run make-signoff-4
+built from a clean clone (runs/make_signoff_4.rst).
 
 1. Cause
 ========
@@ -91,8 +92,7 @@ are within that noise.
 
 The second trial's register cut was combined with the two savings that the
 cause had shown, in a clone of commit b654c53 (whose slice is that of 28b71e6)
-at four threads. The change is runs/slice_util_2.patch, which is not applied
-to the flow:
+at four threads. The change was later applied unaltered as commit e0f1b73:
 
 - the second trial's RTL change (33 um2);
 - one tie cell for each register-file write mask: after the floorplan's tie

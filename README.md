@@ -15,35 +15,35 @@ eight times. The top (`binner`) holds the eight slices and a central spine with
 the broadcast, flush merge, release minimum and AHB registers. The core clock
 runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
-![Routed top, run make-signoff-3 (the same picture as top-touchup-2's)](runs/top_touchup_2.png)
+![Routed top, run make-signoff-4](runs/make_signoff_4_top.png)
 
 ## Status
 
-The design is **not signed off**. Release 1.0 comes from run make-signoff-3, one
-`make signoff` in a clean clone of commit 28b71e6 with an empty build folder, which
-rebuilt both levels, signed each off and ran the project's checks in 166 minutes
-(runs/make_signoff_3.rst).
+The design is **not signed off**. The latest build of main is run
+make-signoff-4, one `make signoff` in a clean clone of commit e0f1b73 with an
+empty build folder, which rebuilt both levels, signed each off and ran the
+project's checks in 199 minutes (runs/make_signoff_4.rst). Release 1.0 (commit
+3477e7e, run make-signoff-3) stays the hand-off.
 
 - The slice (`binner_slice`) is signed off: **SIGNOFF PASS** in the func and shift
-  modes, 28 groups, with setup +7.9 ps at SS, hold +7.6 ps at FF, clock slew
-  29.7 ps at TT, static IR drop 0.32% and no DRC marker.
-- The top (`binner`) is not. Its sign-off passes 28 groups, among them slack (setup
-  +65.6 ps at SS, hold +7.7 ps at FF in both modes), electrical, clocks, IR drop
-  (1.84%), DRC, LVS, equivalence and the gate-level bench. The mutant score, 25 of
+  modes, 28 groups, with setup +7.5 ps at SS, hold +9.5 ps at FF, clock slew
+  34.6 ps at TT, static IR drop 0.32% and no DRC marker.
+- The slice's utilization now meets its target: 52.89% of the core at placement
+  against 53%, from three cuts found by runs slice-util-1 and -2
+  (runs/slice_util_1.rst) and applied in commit e0f1b73.
+- The top (`binner`) is not signed off. Its sign-off passes 27 groups, among them
+  slack (setup +27.2 ps at SS, hold +10.0 ps at FF in both modes), electrical,
+  clocks, IR drop (1.84%), DRC, LVS, equivalence and the gate-level bench. The
+  routing group fails on 6 spacing markers on M6 beside the clock trunk's wide
+  wires, which make-signoff-3 did not have: the trunk's routing rule gives 64 nm
+  of spacing where the layer's table asks 72 nm beside a wide wire. Two trials on the
+  routed database with the rule's spacing at 72 nm cleared them (ndr-spacing-1
+  and -2); they are not in the flow. The mutant score, 25 of
   30 caught against 26, stays open after three analyses of the five survivors.
-  The release run wrote the top's figures to `runs/signoff.csv` and failed its
-  record group only on the pending row that it made stale. Commit 3477e7e removes
-  the row, and run top-so-9 judged the same databases on it: **SIGNOFF OPEN**, 29
-  groups passed, every recorded figure within its band, and only the mutant score
-  open.
-- Two of the project's checks fail. Clock insertion is 673.2 ps from the core port
-  against 595 ps after four attempts: the routed trunk leaves M6 under the supply
-  grid's via stacks, so the slice clock pins come at 379 to 390 ps against the
-  trunk's 330 ps budget. The slice's utilization at placement is 53.18% of the core
-  against 53%. Runs slice-util-1 and -2 found the cause and three real cuts that
-  together give 52.89% at placement (runs/slice_util_1.rst); they change the slice
-  after the freeze, were not routed, and are not in the release, since both levels
-  would need to be rebuilt and signed off again.
+- Clock insertion fails: 674.9 ps from the core port against 595 ps (best
+  673.2 ps in make-signoff-3) after four attempts. The routed trunk leaves M6
+  under the supply grid's via stacks, so the slice clock pins come at 389 to
+  408 ps against the trunk's 330 ps budget.
 - Flat timing, the cell list, scan shift and scan ports, and the four-state reset
   check pass.
 
@@ -59,26 +59,26 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.25 ns | setup +7.9 ps at SS, hold +7.6 ps at FF (sign-off, both modes) | make-signoff-3, 28b71e6 |
-| Core clock, top | 1.25 ns | setup +65.6 ps at SS, hold +7.7 ps at FF (sign-off, both modes) | make-signoff-3, 28b71e6; top-so-9, 3477e7e |
-| Fabric clock | 2.5 ns | setup and hold met at every corner | make-signoff-3, 28b71e6 |
-| Slice cells | 26,000 planned, 52,000 ceiling | 39,918 synthesized, 42,476 placed (LANES = 2) | make-signoff-3, 28b71e6 |
-| Top cells | 12,000 planned | 24,163 synthesized, slices as black boxes (sign-off's size check passed) | make-signoff-3, 28b71e6 |
+| Core clock, slice | 1.25 ns | setup +7.5 ps at SS, hold +9.5 ps at FF (sign-off, both modes) | make-signoff-4, e0f1b73 |
+| Core clock, top | 1.25 ns | setup +27.2 ps at SS, hold +10.0 ps at FF (sign-off, both modes) | make-signoff-4, e0f1b73 |
+| Fabric clock | 2.5 ns | setup and hold met at every corner | make-signoff-4, e0f1b73 |
+| Slice cells | 26,000 planned, 52,000 ceiling | 39,574 synthesized, 41,597 placed (LANES = 2) | make-signoff-4, e0f1b73 |
+| Top cells | 12,000 planned | 24,163 synthesized, slices as black boxes (sign-off's size check passed) | make-signoff-4, e0f1b73 |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
-| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | make-signoff-3, 28b71e6 |
-| Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | make-signoff-3, 28b71e6 |
-| Slice utilization | 53% of the core at placement | 53.18% (placement input), 54.51% routed (open); 52.89% in a trial at placement, not routed | check-area in make-signoff-3, 28b71e6; slice-util-2, draft |
-| SLVT share per level | at most 35% | slice 17.1%, top 4.3% of cells | check-area in make-signoff-3, 28b71e6 |
-| `prim_rate_pct` | at least 95 | 100 | make-signoff-3, 28b71e6 |
-| `append_rate_pct` | at least 95 | 100 | make-signoff-3, 28b71e6 |
-| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | make-signoff-3, 28b71e6 |
-| `flush_latency_cycles` | at most 17 | 9 | make-signoff-3, 28b71e6 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 (open) and 16 of 20 | make-signoff-3, 28b71e6 |
-| Coverage | 90% of lines and branches | slice 99.8% of lines, 99.7% of branches; top 99.2% and 99.4% | make-signoff-3, 28b71e6 |
-| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 673.2 ps from the core port (open after four attempts), 283.6 ps inside the slice; slice clock pins at 379.2 to 390.0 ps | check-clock in make-signoff-3, 28b71e6 |
-| Clock skew | 100 ps overall, 60 ps in a slice | 88.4 ps overall; 77.6 ps over the slice's registers and memories in check-clock, 70.7 ps over its registers in the slice's sign-off (open against 60) | check-clock and slice sign-off in make-signoff-3, 28b71e6 |
-| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32% (1.99 mV); top 1.84% (11.6 mV) | make-signoff-3, 28b71e6 |
-| Channels between slices | at most 12 um | 10.84 um | check-area in make-signoff-3, 28b71e6 |
+| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | make-signoff-4, e0f1b73 |
+| Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | make-signoff-4, e0f1b73 |
+| Slice utilization | 53% of the core at placement | 52.89% (placement input), 54.16% routed | check-area in make-signoff-4, e0f1b73 |
+| SLVT share per level | at most 35% | slice 17.5%, top 4.2% of cells | check-area in make-signoff-4, e0f1b73 |
+| `prim_rate_pct` | at least 95 | 100 | make-signoff-4, e0f1b73 |
+| `append_rate_pct` | at least 95 | 100 | make-signoff-4, e0f1b73 |
+| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | make-signoff-4, e0f1b73 |
+| `flush_latency_cycles` | at most 17 | 9 | make-signoff-4, e0f1b73 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 (open) and 16 of 20 | make-signoff-4, e0f1b73 |
+| Coverage | 90% of lines and branches | slice 99.8% of lines, 99.7% of branches; top 99.2% and 99.4% | make-signoff-4, e0f1b73 |
+| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 674.9 ps from the core port (open after four attempts; best 673.2 ps in make-signoff-3), 266.6 ps inside the slice; slice clock pins at 389.3 to 408.3 ps | check-clock in make-signoff-4, e0f1b73 |
+| Clock skew | 100 ps overall, 60 ps in a slice | 86.7 ps overall; 67.1 ps over the slice's registers and memories in check-clock (open against 60), 53.0 ps over its registers in the slice's sign-off | check-clock and slice sign-off in make-signoff-4, e0f1b73 |
+| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32% (2.03 mV); top 1.84% (11.6 mV) | make-signoff-4, e0f1b73 |
+| Channels between slices | at most 12 um | 10.84 um | check-area in make-signoff-4, e0f1b73 |
 
 ## Running
 
@@ -135,11 +135,14 @@ for `make model`.
 
 Release 1.0 is commit 3477e7e: the design, flow and checks of commit 28b71e6,
 which run make-signoff-3 built from a clean clone, with that run's figures
-recorded in `runs/signoff.csv`. It is not signed off: the slice passes
+recorded in that commit's `runs/signoff.csv` (main's now holds those of
+make-signoff-4). It is not signed off: the slice passes
 `signoff run`, the top gives SIGNOFF OPEN on the mutant score (top-so-9), and
 the project's clock-insertion and utilization checks fail, each listed in
 `signoff/pending` with its best figure, cause and attempts. `signoff run
---release` was not run, since the top is not signed off.
+--release` was not run, since the top is not signed off. Main has met the
+utilization target since commit e0f1b73 (make-signoff-4), but that build's top
+fails its routing group, so no release was made from it.
 
 The release contains, for each level, the hand-off views that `make views`
 writes into `build/handoff` from the databases of make-signoff-3 and the
