@@ -140,19 +140,26 @@ foreach pair {0 1} {
   }
 }
 
-# Three times the width and twice the spacing on M6 and M7, where the trunk
-# runs, for every trunk net. The deck forbids a width that is an even
-# multiple of the minimum (M6.W.3, M7.W.3: 86 markers on the double-width
-# trunk of run top-so-1). The lower layers keep their default width, because
-# wider joints to pins and vias on M2 to M5 are not rectangles and break the
-# rectangle-only rule. The port's own net, 2 um long, keeps the default rule
-# for the same reason: its wide M6 wire met the pin in three notches.
+# Three times the width on M6 and M7, where the trunk runs, for every trunk
+# net. The deck forbids a width that is an even multiple of the minimum
+# (M6.W.3, M7.W.3: 86 markers on the double-width trunk of run top-so-1).
+# The lower layers keep their default width, because wider joints to pins
+# and vias on M2 to M5 are not rectangles and break the rectangle-only rule.
+# The port's own net, 2 um long, keeps the default rule for the same reason:
+# its wide M6 wire met the pin in three notches.
+#
+# The router keeps the rule's spacing beside the rule's wires, and sign-off
+# the layer's spacing table, which asks 72 nm beside a 96 nm wire. At twice
+# the minimum (64 nm), make-signoff-4 failed on six signal wires 64 nm from
+# the trunk, so the spacing is the larger of the two.
 set widths   {}
 set spacings {}
 foreach name {M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths   $name [expr {3.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  set width [expr {3 * [$layer getWidth]}]
+  set table [$layer findV55Spacing $width [[$block getDieArea] dx]]
+  lappend widths   $name [expr {double($width) / $dbu}]
+  lappend spacings $name [expr {max(2.0 * [$layer getSpacing], $table) / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net $trunk_nets {
