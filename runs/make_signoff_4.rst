@@ -165,10 +165,61 @@ sides: from the rule's wires when it routes a signal net, and from the signal
 wires when it routes a trunk net. Neither trial is in the flow, and no other
 group judged their databases.
 
-6. What failed or was not run
+6. Trial top-spacing-1: every trunk net routed again
+====================================================
+
+A draft stage after the touch-up's third round, not committed, did the same for
+the whole trunk on make-signoff-4's final database, as an ECO that needs no list
+of nets: the rule's spacing on M6 and M7 raised to the table's 72 nm, the wires
+of all 158 nets of the rule taken off, a detailed route (621 markers after the
+first iteration, 0 after the sixth), fill and extraction. The flow's extraction
+of the result is compared below with that of the database it started from.
+
+==========================  ================  ================
+Figure (flow's extraction)  make-signoff-4    top-spacing-1
+==========================  ================  ================
+Router markers              0                 0
+Setup at SS                 +30.7 ps          -4.6 ps
+Hold at FF                  +10.0 ps          -22.1 ps
+Hold TNS at FF              0.0 ns            -0.954 ns
+==========================  ================  ================
+
+The trunk's new routes move the clock arrivals that the touch-up's rounds had
+balanced the data paths against, so a spacing fix after the touch-up costs the
+timing that the rounds closed. The databases were not judged by sign-off. The
+fix belongs where the rule is made: commit c4bbe17 (flow/binner/5_cts.tcl)
+gives the rule the larger of twice the minimum spacing and the table's value
+from the start, so that every later route keeps 72 nm beside the trunk. It was
+judged at global route only (section 7).
+
+7. The rule's spacing at the clock tree (top-grt-7)
+===================================================
+
+Commit c4bbe17 took the top of make-signoff-4 from its placement through the
+clock tree and global route again, in a clone with that run's slice views. The
+clock tree came out as before (38 register trees at 525 to 583 ps, 145 delay
+buffers), and the global route is compared below.
+
+==========================  ================  ================
+Figure (global route)       make-signoff-4    top-grt-7
+==========================  ================  ================
+Overflow                    0                 0
+M6 usage                    14.34%            15.02%
+Slice clock pins            307.7 to 310.8    305.7 to 308.2
+Setup at SS after repair    +36.7 ps          +11.7 ps
+Hold at FF after repair     +7.7 ps           +6.7 ps
+==========================  ================  ================
+
+The worst setup path in both is the flush_ready input port into
+retire_spine[28], the sign-off's worst path too (+27.2 ps in make-signoff-4).
+The top was not routed in detail on this commit, so whether the markers are
+gone is still open, and so is the 25 ps that the port path lost.
+
+8. What failed or was not run
 =============================
 
-- The top's routing group, 6 markers (section 4; signoff/pending).
+- The top's routing group, 6 markers (section 4; signoff/pending). The fix of
+  commit c4bbe17 was judged at global route only (section 7).
 - Clock insertion, 674.9 ps from the core port against 595 ps: the slice clock
   pins come at 389.3 to 408.3 ps routed against 307.7 to 310.8 ps on global
   routes. The best figure stays 673.2 ps (make-signoff-3).

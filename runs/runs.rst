@@ -71,6 +71,8 @@ top-so-9          3477e7e   sign-off    +65.6      0.0       +7.7    0         0
 make-signoff-4    e0f1b73   sign-off    +27.2      0.0       +10.0   0         6      FAIL: routing    `make_signoff_4.rst`_
 ndr-spacing-1     draft     repair      --         --        --      0         2      trial            `make_signoff_4.rst`_
 ndr-spacing-2     draft     repair      --         --        --      0         0      trial            `make_signoff_4.rst`_
+top-spacing-1     draft     repair      -4.6       -0.012    -22.1   0         0      trial            `make_signoff_4.rst`_
+top-grt-7         c4bbe17   global      +11.7      0.0       +6.7    0         --     --               `make_signoff_4.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst

@@ -36,9 +36,11 @@ project's checks in 199 minutes (runs/make_signoff_4.rst). Release 1.0 (commit
   clocks, IR drop (1.84%), DRC, LVS, equivalence and the gate-level bench. The
   routing group fails on 6 spacing markers on M6 beside the clock trunk's wide
   wires, which make-signoff-3 did not have: the trunk's routing rule gives 64 nm
-  of spacing where the layer's table asks 72 nm beside a wide wire. Two trials on the
-  routed database with the rule's spacing at 72 nm cleared them (ndr-spacing-1
-  and -2); they are not in the flow. The mutant score, 25 of
+  of spacing where the layer's table asks 72 nm beside a wide wire. Trials on the routed
+  database with the rule's spacing at 72 nm cleared them (ndr-spacing-1 and -2)
+  or cost the timing (top-spacing-1), and commit c4bbe17 sets that spacing at
+  the clock tree. It was judged at global route only (top-grt-7), so the next
+  `make signoff` must build and sign off the top on it. The mutant score, 25 of
   30 caught against 26, stays open after three analyses of the five survivors.
 - Clock insertion fails: 674.9 ps from the core port against 595 ps (best
   673.2 ps in make-signoff-3) after four attempts. The routed trunk leaves M6
