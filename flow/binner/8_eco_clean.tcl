@@ -2,14 +2,14 @@
 # 8_eco_clean.tcl  Routing markers, fill and extraction of a repaired top
 # ---------------------------------------------------------------------------
 # Reads the database that a repair stage wrote after its detailed route
-# (CLEAN_FROM: eco from 8_eco.tcl, touchup and touchup2 from the two rounds
+# (CLEAN_FROM: eco from 8_eco.tcl, touchup to touchup3 from the three rounds
 # of 9_touchup.tcl), with the
 # router's report, in a new session: routed again in the session that made
 # them, a repair's markers came back unchanged on the slice (slice-route-4).
 # Nets of markers lose their wires and are routed again, then the top gets
 # its fill, and the database, DEF, netlist and parasitics are written as
-# CLEAN_TO (repaired after the first repair, touched after the first
-# touch-up, final after the second).
+# CLEAN_TO (repaired after the repair, touched and touched2 after the first
+# two touch-up rounds, final after the third).
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] .. eco.tcl]

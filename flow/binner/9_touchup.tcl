@@ -4,10 +4,11 @@
 # Reads a repaired top that 8_eco_clean.tcl wrote with its extracted
 # parasitics, mends what the extraction shows, routes only the touched nets
 # again and writes the next database. 8_eco_clean.tcl then clears the
-# router's markers, fills and extracts in a session of its own. Two rounds
+# router's markers, fills and extracts in a session of its own. Three rounds
 # (TOUCHUP_ROUND):
 # 1. repaired.* -> touchup.odb (8_eco_clean.tcl: touched.*): slew and hold;
-# 2. touched.* -> touchup2.odb (8_eco_clean.tcl: final.*): slew, setup, and
+# 2. touched.* -> touchup2.odb (8_eco_clean.tcl: touched2.*) and
+# 3. touched2.* -> touchup3.odb (8_eco_clean.tcl: final.*): slew, setup, and
 #    hold only where setup keeps its margin.
 #
 # 8_eco.tcl repairs on the parasitics of 7_route.tcl and then routes the
