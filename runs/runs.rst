@@ -73,6 +73,7 @@ ndr-spacing-1     draft     repair      --         --        --      0         2
 ndr-spacing-2     draft     repair      --         --        --      0         0      trial            `make_signoff_4.rst`_
 top-spacing-1     draft     repair      -4.6       -0.012    -22.1   0         0      trial            `make_signoff_4.rst`_
 top-grt-7         c4bbe17   global      +11.7      0.0       +6.7    0         --     --               `make_signoff_4.rst`_
+make-signoff-5    2fe92a0   repair      +32.7      0.0       +10.0   0         0      stopped, slice   `make_signoff_5.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -111,4 +112,5 @@ top-grt-7         c4bbe17   global      +11.7      0.0       +6.7    0         -
 .. _make_signoff_2.rst: make_signoff_2.rst
 .. _make_signoff_3.rst: make_signoff_3.rst
 .. _make_signoff_4.rst: make_signoff_4.rst
+.. _make_signoff_5.rst: make_signoff_5.rst
 .. _slice_util_1.rst: slice_util_1.rst

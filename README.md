@@ -23,7 +23,11 @@ The design is **not signed off**. The latest build of main is run
 make-signoff-4, one `make signoff` in a clean clone of commit e0f1b73 with an
 empty build folder, which rebuilt both levels, signed each off and ran the
 project's checks in 199 minutes (runs/make_signoff_4.rst). Release 1.0 (commit
-3477e7e, run make-signoff-3) stays the hand-off.
+3477e7e, run make-signoff-3) stays the hand-off. The next build, make-signoff-5
+(clean clone of commit 2fe92a0), was stopped in the top's touch-up, before the
+top's sign-off, when its session's time ran out: on a slower machine each step
+took about twice as long (runs/make_signoff_5.rst). Its slice sign-off repeated
+make-signoff-4's SIGNOFF PASS with the same figures to the last digit.
 
 - The slice (`binner_slice`) is signed off: **SIGNOFF PASS** in the func and shift
   modes, 28 groups, with setup +7.5 ps at SS, hold +9.5 ps at FF, clock slew
@@ -39,8 +43,10 @@ project's checks in 199 minutes (runs/make_signoff_4.rst). Release 1.0 (commit
   of spacing where the layer's table asks 72 nm beside a wide wire. Trials on the routed
   database with the rule's spacing at 72 nm cleared them (ndr-spacing-1 and -2)
   or cost the timing (top-spacing-1), and commit c4bbe17 sets that spacing at
-  the clock tree. It was judged at global route only (top-grt-7), so the next
-  `make signoff` must build and sign off the top on it. The mutant score, 25 of
+  the clock tree. It was judged at global route only (top-grt-7), and
+  make-signoff-5 built the top on it through its repair and touch-up rounds
+  with 0 router markers after each, but stopped before the top's sign-off, so
+  the routing group is still not judged on it. The mutant score, 25 of
   30 caught against 26, stays open after three analyses of the five survivors.
 - Clock insertion fails: 674.9 ps from the core port against 595 ps (best
   673.2 ps in make-signoff-3) after four attempts. The routed trunk leaves M6
