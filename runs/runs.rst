@@ -73,7 +73,7 @@ ndr-spacing-1     draft     repair      --         --        --      0         2
 ndr-spacing-2     draft     repair      --         --        --      0         0      trial            `make_signoff_4.rst`_
 top-spacing-1     draft     repair      -4.6       -0.012    -22.1   0         0      trial            `make_signoff_4.rst`_
 top-grt-7         c4bbe17   global      +11.7      0.0       +6.7    0         --     --               `make_signoff_4.rst`_
-make-signoff-5    2fe92a0   repair      +32.7      0.0       +10.0   0         0      stopped, slice   `make_signoff_5.rst`_
+make-signoff-5    2fe92a0   sign-off    +19.2      0.0       +10.0   0         12     FAIL: routing    `make_signoff_5.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst

@@ -24,9 +24,9 @@ make-signoff-4, one `make signoff` in a clean clone of commit e0f1b73 with an
 empty build folder, which rebuilt both levels, signed each off and ran the
 project's checks in 199 minutes (runs/make_signoff_4.rst). Release 1.0 (commit
 3477e7e, run make-signoff-3) stays the hand-off. The next build, make-signoff-5
-(clean clone of commit 2fe92a0), was stopped in the top's touch-up, before the
-top's sign-off, when its session's time ran out: on a slower machine each step
-took about twice as long (runs/make_signoff_5.rst). Its slice sign-off repeated
+(clean clone of commit 2fe92a0), was stopped 30 minutes into the top's sign-off
+when its session's time ran out: on a slower machine each step took about twice
+as long (runs/make_signoff_5.rst). Its slice sign-off repeated
 make-signoff-4's SIGNOFF PASS with the same figures to the last digit.
 
 - The slice (`binner_slice`) is signed off: **SIGNOFF PASS** in the func and shift
@@ -44,9 +44,10 @@ make-signoff-4's SIGNOFF PASS with the same figures to the last digit.
   database with the rule's spacing at 72 nm cleared them (ndr-spacing-1 and -2)
   or cost the timing (top-spacing-1), and commit c4bbe17 sets that spacing at
   the clock tree. It was judged at global route only (top-grt-7), and
-  make-signoff-5 built the top on it through its repair and touch-up rounds
-  with 0 router markers after each, but stopped before the top's sign-off, so
-  the routing group is still not judged on it. The mutant score, 25 of
+  make-signoff-5 built the top on it to GDS with 0 router markers after each
+  round, but its sign-off failed the routing group again, with 12 markers and
+  3 shorts on M6 in the same place beside a trunk delay net, so that fix did
+  not work (slack, electrical, clocks and IR passed there, setup +19.2 ps). The mutant score, 25 of
   30 caught against 26, stays open after three analyses of the five survivors.
 - Clock insertion fails: 674.9 ps from the core port against 595 ps (best
   673.2 ps in make-signoff-3) after four attempts. The routed trunk leaves M6
