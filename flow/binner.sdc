@@ -34,14 +34,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Scan enable
-# Sign-off holds scan_en at its mode's value. The flow leaves it free, so
-# that shift paths get hold repair together with the functional ones.
+# Sign-off holds scan_en at 0 in the func mode and times it in the shift
+# mode, where it switches between shift and capture at the shift period with
+# the budgets of the port table below. The flow leaves it free, so that its
+# hold is repaired together with the functional paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 } else {
-  # Flow only: scan_en never switches at speed, and sign-off holds it
-  # constant in both modes. Its setup is left out here, so that the
-  # 7,400-pin enable tree takes no repair and does not lead the placer.
+  # Flow only: scan_en never switches at the functional period, so its setup
+  # is left out here and the 7,400-pin enable tree takes no repair that
+  # would lead the placer.
   set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -33,10 +33,11 @@ set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late  1.10 -cell_delay $memories
 
 # Scan enable
-# Sign-off holds scan_en at its mode's value. The flow leaves it free, so
-# that shift paths get hold repair together with the functional ones.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Sign-off holds scan_en at 0 in the func mode and times it in the shift
+# mode. The flow leaves it free, so that its hold is repaired together with
+# the functional paths.
+if {[info exists ::env(SIGNOFF_MODE)] && $mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads
@@ -91,9 +92,14 @@ spine_ports output {st_init_done st_idle}
 
 # Scan
 # scan_en switches only between shift and capture, with the clocks slowed to
-# the shift period, so the flow gives it the whole functional cycle. Sign-off
-# holds it by case analysis in func and times it at 10 ns in shift.
+# the shift period. The shift mode gives it the spine's share like every
+# other port. The flow, in the func mode, gives it the whole functional
+# cycle, because it never switches at that period.
 spine_ports input  {scan_in[*]}
 spine_ports output {scan_out[*]}
-set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+if {$mode eq "shift"} {
+  spine_ports input {scan_en}
+} else {
+  set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+}

@@ -406,20 +406,21 @@ module ahb_regs (
   end
 
   // Status snapshot
+  // The snapshot and its acknowledge follow the request alone, so a core reset
+  // never reloads a snapshot that the fabric may be sampling. A request that
+  // meets a core reset before the snapshot is taken waits until the reset ends.
   always_ff @(posedge core_clk) begin
-    if (core_snap_request & ~snap_ack) begin
+    if (core_snap_request & ~snap_ack & ~core_rst) begin
       snap_status   <= {idle, seq_error};
       snap_expected <= seq_expected;
       snap_words    <= word_count;
       snap_beats    <= beat_count;
       snap_frames   <= frame_count;
     end
-    if (core_rst) begin
+    if (~core_snap_request) begin
       snap_ack <= 1'b0;
-    end else if (core_snap_request & ~snap_ack) begin
+    end else if (~core_rst) begin
       snap_ack <= 1'b1;
-    end else if (~core_snap_request & snap_ack) begin
-      snap_ack <= 1'b0;
     end
   end
 

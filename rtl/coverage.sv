@@ -120,7 +120,10 @@ module coverage #(
   assign local_y_first = (row_first <= 7'(slice_y)) ? 6'd0 : 6'((row_offset + 7'd1) >> 1);
   assign local_y_last  = 5'((row_last - 7'(slice_y)) >> 1);
 
-  assign range_empty = (column_last < 7'(slice_x)) | (row_last < 7'(slice_y))
+  // A box that starts beyond the screen's last tile covers nothing, and its
+  // first local tile would otherwise wrap past the 7-bit offsets to tile 0.
+  assign range_empty = (column_first > 7'd79) | (row_first > 7'd49)
+                     | (column_last < 7'(slice_x)) | (row_last < 7'(slice_y))
                      | (local_x_first > 6'(local_x_last)) | (local_y_first > 6'(local_y_last));
 
   // ===========================================================================

@@ -362,20 +362,32 @@ module live_tracker (
   end
 
   // ===========================================================================
-  // Release-span walk, once for each time the report falls behind
+  // Release-span walk
   // ===========================================================================
 
+  // A walk starts when the report lags the newest number by more than the
+  // span. Another starts once the report has caught up and lags again, or
+  // once the newest number has run the span past its value at the last walk
+  // while the report still lags. The second rule catches a reference appended
+  // to a bin that the last walk had already passed, which holds the report
+  // back on its own.
   logic [23:0] lag;
+  logic [23:0] walk_newest;
+  logic [23:0] walk_distance;
   logic        lagging;
+  logic        walk_due;
   logic        armed;
 
-  assign lag = newest_seq - rel_seq;
+  assign lag           = newest_seq - rel_seq;
+  assign walk_distance = newest_seq - walk_newest;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lagging <= 1'b0;
+      lagging  <= 1'b0;
+      walk_due <= 1'b0;
     end else begin
-      lagging <= newest_valid & ~rel_empty & (lag > {1'b0, release_span});
+      lagging  <= newest_valid & ~rel_empty & (lag > {1'b0, release_span});
+      walk_due <= ~walk_accept & (walk_distance > {1'b0, release_span});
     end
   end
 
@@ -383,6 +395,7 @@ module live_tracker (
     if (rst) begin
       armed        <= 1'b1;
       walk_request <= 1'b0;
+      walk_newest  <= '0;
     end else begin
       if (walk_accept) begin
         walk_request <= 1'b0;
@@ -390,8 +403,9 @@ module live_tracker (
         walk_request <= 1'b1;
       end
       if (walk_accept) begin
-        armed <= 1'b0;
-      end else if (!lagging && !walk_request) begin
+        armed       <= 1'b0;
+        walk_newest <= newest_seq;
+      end else if ((!lagging || walk_due) && !walk_request) begin
         armed <= 1'b1;
       end
     end

@@ -37,22 +37,34 @@ proc overlaps {box x0 y0 x1 y1} {
 # -----------------------------------------------------------------------------
 # Utilization
 # -----------------------------------------------------------------------------
-# Cells, taps and macros count against the core area, as in sign-off.
-# Filler and decap are left out.
-set target    53.0
-set tolerance 5.0
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+# The 53% is defined at the placement input, the scan-swapped synthesized
+# cells plus the memories over the core, so it is read from the scan stage's
+# database. Taps, filler and decap are not cells of the outline.
+set utilization_max 53.0
+set scan_database [file join [file dirname $database] 3_scan.odb]
+if {[info exists ::env(SLICE_CHECK_SCAN_DB)]} {
+  set scan_database $::env(SLICE_CHECK_SCAN_DB)
 }
-set core_area   [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {100.0 * $used / $core_area}]
-verdict "utilization near 53%" [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.1f%% (%.1f x %.1f um core)" $utilization [microns [$core dx]] [microns [$core dy]]]
+set scan_db [odb::dbDatabase_create]
+if {[catch {odb::read_db $scan_db $scan_database} message] || [$scan_db getChip] eq "NULL"} {
+  verdict "utilization at most 53%" 0 "cannot read $scan_database"
+} else {
+  set scan_block [[$scan_db getChip] getBlock]
+  set scan_core  [$scan_block getCoreArea]
+  set used 0.0
+  foreach inst [$scan_block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core_area   [expr {double([$scan_core dx]) * [$scan_core dy]}]
+  set utilization [expr {100.0 * $used / $core_area}]
+  verdict "utilization at most 53%" [expr {$utilization <= $utilization_max}] \
+    [format "%.2f%% at the placement input (%.1f x %.1f um core)" $utilization \
+      [microns [$scan_core dx]] [microns [$scan_core dy]]]
+}
 
 # -----------------------------------------------------------------------------
 # Macros
