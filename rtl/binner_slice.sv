@@ -91,6 +91,7 @@ module binner_slice #(
   logic         head_pop;
   logic         newest_valid;
   logic [23:0]  newest_seq;
+  logic         word_taken;
   logic         input_pending_valid;
   logic [23:0]  input_pending_seq;
   logic         input_idle;
@@ -107,6 +108,7 @@ module binner_slice #(
     .pop           (head_pop),
     .newest_valid  (newest_valid),
     .newest_seq    (newest_seq),
+    .word_taken    (word_taken),
     .pending_valid (input_pending_valid),
     .pending_seq   (input_pending_seq),
     .idle          (input_idle)
@@ -433,6 +435,7 @@ module binner_slice #(
     .input_pending_seq      (input_pending_seq),
     .newest_valid           (newest_valid),
     .newest_seq             (newest_seq),
+    .word_taken             (word_taken),
     .beat_sent              (beat_sent),
     .beat_valid             (beat_valid),
     .beat_epoch             (beat_epoch),

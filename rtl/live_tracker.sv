@@ -25,6 +25,7 @@ module live_tracker (
   input  logic [23:0]  input_pending_seq,
   input  logic         newest_valid,
   input  logic [23:0]  newest_seq,
+  input  logic         word_taken,
 
   // Beats sent and retired
   input  logic         beat_sent,
@@ -367,19 +368,17 @@ module live_tracker (
 
   // A walk starts when the report lags the newest number by more than the
   // span. Another starts once the report has caught up and lags again, or
-  // once the newest number has run the span past its value at the last walk
-  // while the report still lags. The second rule catches a reference appended
-  // to a bin that the last walk had already passed, which holds the report
-  // back on its own.
+  // once more than the span's words (at most 2,047) have been taken since the
+  // last walk while the report still lags. The second rule catches a
+  // reference appended to a bin that the last walk had already passed, which
+  // holds the report back on its own.
   logic [23:0] lag;
-  logic [23:0] walk_newest;
-  logic [23:0] walk_distance;
+  logic [10:0] walk_words;
   logic        lagging;
   logic        walk_due;
   logic        armed;
 
-  assign lag           = newest_seq - rel_seq;
-  assign walk_distance = newest_seq - walk_newest;
+  assign lag = newest_seq - rel_seq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -387,7 +386,15 @@ module live_tracker (
       walk_due <= 1'b0;
     end else begin
       lagging  <= newest_valid & ~rel_empty & (lag > {1'b0, release_span});
-      walk_due <= ~walk_accept & (walk_distance > {1'b0, release_span});
+      walk_due <= ~walk_accept & ((&walk_words) | ({12'd0, walk_words} > release_span));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | walk_accept) begin
+      walk_words <= '0;
+    end else if (word_taken && !(&walk_words)) begin
+      walk_words <= walk_words + 1'b1;
     end
   end
 
@@ -395,7 +402,6 @@ module live_tracker (
     if (rst) begin
       armed        <= 1'b1;
       walk_request <= 1'b0;
-      walk_newest  <= '0;
     end else begin
       if (walk_accept) begin
         walk_request <= 1'b0;
@@ -403,8 +409,7 @@ module live_tracker (
         walk_request <= 1'b1;
       end
       if (walk_accept) begin
-        armed       <= 1'b0;
-        walk_newest <= newest_seq;
+        armed <= 1'b0;
       end else if ((!lagging || walk_due) && !walk_request) begin
         armed <= 1'b1;
       end

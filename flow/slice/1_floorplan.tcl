@@ -15,6 +15,55 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
+# Dead cells
+# -----------------------------------------------------------------------------
+# Output ports of kept modules that no parent reads leave buffers and tie
+# cells that drive nothing. They go before the outline's figure is taken,
+# together with every cell that only they load.
+set dead_count 0
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
+      continue
+    }
+    set outputs 0
+    set loaded  0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        set loaded 1
+      }
+    }
+    if {$outputs > 0 && !$loaded} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    incr dead_count
+  }
+}
+utl::info FLW 719 "Removed $dead_count cells that drive nothing"
+
+# -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
 # Flops count at their scan twin's size, because 3_scan swaps them before
@@ -74,31 +123,36 @@ set tie_lib [get_name [get_property [get_lib_cells */TIELOx1_ASAP7_75t_L] librar
 repair_tie_fanout $tie_lib/TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout $tie_lib/TIEHIx1_ASAP7_75t_L/H
 
-# Register-file write masks
-# The repair above gives each of the 256 mask pins a tie cell of its own. The
-# pins of one mask stand together on the macro's pin edge, so one tie cell
-# drives the whole mask of each register file.
+# Tied macro pins
+# The repair above gives every tied macro pin a tie cell of its own. The tied
+# pins of one macro (the register files' write masks, the high write-data bits
+# of the link memories) stand together on its pin edge, so one tie cell of
+# each kind drives all of them.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set mask_net "NULL"
+  set shared [dict create]
   foreach iterm [$inst getITerms] {
-    if {![string match {wmask_in*} [[$iterm getMTerm] getName]]} {
-      continue
-    }
     set net [$iterm getNet]
-    if {$mask_net eq "NULL"} {
-      set mask_net $net
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
       continue
     }
     set driver [lsearch -all -inline -not -exact [$net getITerms] $iterm]
-    set tie    [[lindex $driver 0] getInst]
-    if {[llength $driver] != 1 || ![string match TIEHI* [[$tie getMaster] getName]]} {
-      utl::error FLW 718 "[$inst getName] [[$iterm getMTerm] getName] is not tied high alone"
+    if {[llength $driver] != 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set tie  [[lindex $driver 0] getInst]
+    set kind [[$tie getMaster] getName]
+    if {![string match TIE* $kind]} {
+      continue
+    }
+    if {![dict exists $shared $kind]} {
+      dict set shared $kind $net
+      continue
     }
     $iterm disconnect
-    $iterm connect $mask_net
+    $iterm connect [dict get $shared $kind]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $net
   }
