@@ -190,6 +190,9 @@ module binner_tb;
   int           release_worst_age = 0;
   bit           span_check    = 1'b0;
 
+  // Words past RELEASE_SPAN by which every reference has left
+  localparam int SPAN_MARGIN = 2048;
+
   // Primitive buffer of the setup unit, off while 0
   int           buffer_entries = 0;
   int unsigned  buffer_full_cycles = 0;
@@ -618,6 +621,8 @@ module binner_tb;
   int unsigned  ahb_issued    = 0;
   int unsigned  ahb_served    = 0;
   logic [31:0]  ahb_read_data = '0;
+  bit           ahb_read_error = 1'b0;
+  event         ahb_address_phase;
 
   logic [31:0]  ahb_result_data;
   bit           ahb_result_error;
@@ -642,6 +647,7 @@ module binner_tb;
     ahb_hsize  = 3'b010;
     @(posedge fabric_clk);
     while (!ahb_hreadyout) @(posedge fabric_clk);
+    -> ahb_address_phase;
 
     // Data phase
     #(HOLD_NS);
@@ -699,7 +705,8 @@ module binner_tb;
     end else begin
       ahb_bus(request.kind == AHB_WRITE || (request.kind == AHB_ERROR && request.write),
               request.address, request.data);
-      ahb_read_data = ahb_result_data;
+      ahb_read_data  = ahb_result_data;
+      ahb_read_error = ahb_result_error;
 
       case (request.kind)
         AHB_READ: begin
@@ -718,6 +725,9 @@ module binner_tb;
           if (quiet_bus && ahb_result_waits != 0)
             fail($sformatf("write to %08h took %0d wait states", request.address, ahb_result_waits));
           handshake_open = starts_handshake(request.address, request.data);
+        end
+        AHB_PROBE: begin
+          handshake_open = 1'b0;
         end
         default: begin
           handshake_open = 1'b0;
@@ -740,6 +750,12 @@ module binner_tb;
   task automatic ahb_read(input logic [31:0] address, output logic [31:0] data);
     ahb_issue(ahb_request(AHB_READ, 1'b0, address, '0, '0, 1'b0));
     data = ahb_read_data;
+  endtask
+
+  task automatic ahb_probe(input logic [31:0] address, output logic [31:0] data, output bit error);
+    ahb_issue(ahb_request(AHB_PROBE, 1'b0, address, '0, '0, 1'b0));
+    data  = ahb_read_data;
+    error = ahb_read_error;
   endtask
 
   task automatic ahb_write(input logic [31:0] address, input logic [31:0] data);
@@ -1498,6 +1514,50 @@ module binner_tb;
 
     send_frame_end();
     wait_drained();
+
+    span_sweep();
+  endtask
+
+  // A reference in the last bin of lane 0 of slice 1 holds the report back and starts the
+  // walk. A second one, to the first bin of lane 1, arrives after the walk has passed that bin.
+  task automatic late_reference(int span, int offset);
+    logic [23:0] late;
+
+    set_span(span);
+    release_worst_age = 0;
+
+    send_tile(tile_id(73, 48));
+    repeat (offset - 1) send_shape(empty_shape());
+    late = next_seq;
+    send_tile(tile_id(5, 0));
+    repeat (span + SPAN_MARGIN + 64) send_shape(empty_shape());
+    wait_sent();
+    core_cycles(40);
+
+    if (outstanding != 0)
+      fail($sformatf("seq %06h still inside at newest %06h, RELEASE_SPAN %0d, release_seq %06h", late, newest,
+                     span, release_seq));
+    if (release_worst_age > span + SPAN_MARGIN)
+      fail($sformatf("a reference stayed %0d words with RELEASE_SPAN %0d", release_worst_age, span));
+    if (release_seq != newest + 24'd1)
+      fail($sformatf("release_seq %06h after seq %06h left, expected %06h", release_seq, late, newest + 24'd1));
+    note($sformatf("release_span: RELEASE_SPAN %0d, late reference %0d words on, oldest needed age %0d",
+                   span, offset, release_worst_age));
+  endtask
+
+  task automatic span_sweep();
+    int spans [7] = '{1, 2, 40, 200, 255, 256, 600};
+
+    max_cycles = 200000;
+    set_watermark(1);
+    late_reference(40, 61);
+    late_reference(200, 221);
+    foreach (spans[i]) begin
+      late_reference(spans[i], spans[i] + 3);
+      late_reference(spans[i], spans[i] + 90);
+      late_reference(spans[i], spans[i] + 400);
+    end
+    set_watermark(16);
   endtask
 
   // ===========================================================================
@@ -1882,6 +1942,78 @@ module binner_tb;
     send_frame_end();
     wait_drained();
     check_status();
+
+    snapshot_reset_sweep();
+  endtask
+
+  // A count read whose snapshot meets a core reset. The reset falls at a swept time after the
+  // read's address phase, and each reset leaves a fresh count of 100 words for the next read.
+  // The reset is held for 16 cycles, so that the fabric side sees it before it ends.
+  task automatic snapshot_reset_sweep();
+    localparam real STEP_NS = 0.2;
+    localparam int  STEPS   = 126;
+
+    int    errors;
+    int    counts;
+    real   first_count;
+    real   last_error;
+    string outcomes;
+
+    max_cycles    = 200000;
+    errors        = 0;
+    counts        = 0;
+    first_count   = -1.0;
+    last_error    = -1.0;
+    outcomes      = "";
+    ready_percent = 100;
+    // Fresh count
+    wait_drained(20);
+    core_reset(12);
+    wait_ready();
+
+    for (int step = 0; step < STEPS; step++) begin
+      logic [31:0] data;
+      bit          error;
+      real         offset;
+
+      offset = STEP_NS * step;
+      repeat (100) send_shape(empty_shape());
+      wait_sent();
+      core_cycles(8);
+
+      // Read, and the reset at the swept offset
+      fork
+        ahb_probe(REG_PRIM_COUNT, data, error);
+        begin
+          @(ahb_address_phase);
+          #(offset);
+          core_rst_n = 1'b0;
+          core_cycles(16);
+          #(core_period * 0.3);
+          core_rst_n = 1'b1;
+        end
+      join
+
+      if (!error && data != 32'd100)
+        fail($sformatf("PRIM_COUNT read OKAY %0d with a core reset %0.1f ns after its address phase, %s",
+                       data, offset, "expected 100 or ERROR"));
+      if (error) begin
+        errors++;
+        last_error = offset;
+        outcomes   = {outcomes, "E"};
+      end else begin
+        counts++;
+        if (first_count < 0.0) first_count = offset;
+        outcomes = {outcomes, "C"};
+      end
+      wait_ready();
+    end
+
+    note($sformatf("core_reset: PRIM_COUNT with a core reset from 0 ns in %0.1f ns steps: %s", STEP_NS, outcomes));
+    note($sformatf("core_reset: %0d ERROR (last at %0.1f ns), %0d OKAY with 100 (first at %0.1f ns)", errors,
+                   last_error, counts, first_count));
+    repeat (100) send_shape(empty_shape());
+    wait_drained();
   endtask
 
   // ===========================================================================
@@ -2013,12 +2145,72 @@ module binner_tb;
     wait_drained();
   endtask
 
+  // Box given in pixels, with edges that pass everywhere
+  function automatic shape_t pixel_box(int xmin, int xmax, int ymin, int ymax);
+    shape_t shape;
+
+    shape.attr = random_attr();
+    shape.xmin = xmin;
+    shape.xmax = xmax;
+    shape.ymin = ymin;
+    shape.ymax = ymax;
+    for (int k = 0; k < 3; k++) begin
+      shape.a[k] = 0;
+      shape.b[k] = 0;
+      shape.c[k] = 0;
+    end
+    return shape;
+  endfunction
+
+  // A box whose first column or row lies past the screen covers nothing. The boxes start just
+  // past the screen and in the last columns and rows that the 12-bit pixel fields can name.
+  // CAP 1 sends any stray reference to the east port at once, where the scoreboard names it.
+  task automatic offscreen_boxes();
+    int unsigned beats_before;
+    int unsigned refs_before;
+
+    set_cap(1);
+    ready_percent = 100;
+
+    // Off the screen alone, so the frame end sends only its own beat
+    beats_before = beats_out;
+    refs_before  = refs_out;
+    for (int column = 125; column < 128; column++) begin
+      send_shape(pixel_box(32 * column, 32 * column + 31, 64, 95));
+      send_shape(pixel_box(32 * column, 4095, 0, 1599));
+      send_shape(pixel_box(32 * column, 32 * column + 31, 32 * column, 32 * column + 31));
+    end
+    for (int row = 125; row < 128; row++) begin
+      send_shape(pixel_box(256, 511, 32 * row, 32 * row + 31));
+      send_shape(pixel_box(0, 4095, 32 * row, 4095));
+    end
+    send_shape(pixel_box(2560, 2591, 0, 31));
+    send_shape(pixel_box(0, 31, 1600, 1631));
+    send_frame_end();
+    wait_drained(20);
+    if (beats_out - beats_before != 1 || refs_out != refs_before)
+      fail($sformatf("boxes past the screen gave %0d beats and %0d references, %s", beats_out - beats_before,
+                     refs_out - refs_before, "expected the end-of-frame beat alone"));
+
+    // Boxes from the last column and row out to the field limits, among boxes past the screen
+    send_shape(pixel_box(2528, 4095, 64, 95));
+    send_shape(pixel_box(4000, 4031, 64, 95));
+    send_shape(pixel_box(0, 4095, 1568, 4095));
+    send_shape(pixel_box(288, 415, 4064, 4095));
+    send_shape(pixel_box(2500, 4095, 1500, 4095));
+    send_shape(pixel_box(4064, 4095, 0, 4095));
+    send_rect(0, 0, 3, 1);
+    send_frame_end();
+    wait_drained(20);
+  endtask
+
   task automatic run_cap_limits();
     int          tile;
     logic [23:0] gap_seq;
 
     ready_percent = 100;
     cap_one_short();
+    offscreen_boxes();
 
     // Written 0 stores 1
     set_cap(0);

@@ -54,8 +54,8 @@ package binner_tb_pkg;
     int         c [3];
   } shape_t;
 
-  // Bus request for the AHB-Lite master
-  typedef enum int {AHB_READ, AHB_WRITE, AHB_ERROR, AHB_IGNORED} ahb_kind_t;
+  // Bus request for the AHB-Lite master, AHB_PROBE left for the caller to judge
+  typedef enum int {AHB_READ, AHB_WRITE, AHB_ERROR, AHB_IGNORED, AHB_PROBE} ahb_kind_t;
 
   typedef struct {
     ahb_kind_t   kind;
