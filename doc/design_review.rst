@@ -103,8 +103,9 @@ M4    Bank queues that accept one write per cycle cap     minor     Each lane qu
                                                                     the lanes.
 
 M5    Input FIFOs sized by the credit loop take 2,000 to  minor     Both are in the cell budget of the            slice floorplan check, slice
-      3,000 flops a slice, and SRAM input hold may take             specification, and utilization is measured    placement run slice-place-2 (53%)
-      thousands of buffers, so 53% may not hold.                    on the final database.
+      3,000 flops a slice, and SRAM input hold may take             specification. Utilization is held to 53% at  placement run slice-place-2 (53%)
+      thousands of buffers, so 53% may not hold.                    the placement input, and the routed figure
+                                                                    is reported beside it.
 
 M6    A 30 um spine is about 82% full, and the top's      minor     The spine is about 40 um, and bumps are       top floorplan and signoff ir at the
       1.9% IR share holds only if bumps are modelled by             pad-area sources on the M9 straps.            top (not run yet)

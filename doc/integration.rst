@@ -76,7 +76,9 @@ Reset          south   ``fabric_rst_n``                        none      1.25 ns
 The reset ports are asynchronous. Each enters its own domain's two-flop synchronizer
 and is bounded to 1.25 ns from the port, without a hold check. In the func mode
 ``scan_en`` is held at 0, the setup of ``scan_in`` and ``scan_out`` is not timed,
-and their hold is. The project's scan-port check proves on both final netlists that
+and their hold is. In the shift mode ``scan_en`` is timed at the shift period with
+the budgets above, to every scan flop's enable and every clock gate's test enable,
+as it switches between shift and capture. The project's scan-port check proves on both final netlists that
 ``scan_in`` reaches only scan data pins selected by ``scan_en``.
 
 2.2 Pins
@@ -105,8 +107,8 @@ Clock           Edge        Func        Shift       Setup          Hold
 ``fabric_clk``  south       2.5 ns      10 ns       75 ps          10 ps
 ==============  ==========  ==========  ==========  =============  ============
 
-In the ``func`` mode ``scan_en`` is 0. In the ``shift`` mode it is 1 and both clocks
-shift at 100 MHz.
+In the ``func`` mode ``scan_en`` is 0. In the ``shift`` mode both clocks run at
+100 MHz, and ``scan_en`` switches between shift (1) and capture (0) at that period.
 
 3.2 Insertion delay and skew
 ----------------------------
@@ -178,13 +180,16 @@ Reset                Effect
 Core alone           Clears all binning state, and references held in the block are
                      dropped. ``prim_ready`` and ``flush_valid`` are low from the edge
                      where the reset takes effect. Each slice writes every bin empty,
-                     which takes about 261 cycles after it leaves reset, and the
-                     fabric side sends the configuration again. ``prim_ready`` rises
-                     within 400 core cycles after ``core_rst_n`` rises. The expected
+                     which takes about 261 cycles after it leaves reset at LANES = 2
+                     (133 at LANES = 4), and the fabric side sends the configuration
+                     again. ``prim_ready`` rises within 400 core cycles of the later
+                     of ``core_rst_n`` rising and the end of the fabric reset, with
+                     ``fabric_clk`` running. The expected
                      sequence number is kept and ``release_seq`` is loaded with it,
                      so the primitive buffer may free every entry.
 Fabric alone         Returns the AHB-Lite registers to their reset values. The core
-                     keeps its configuration until the next write, and binning, the
+                     keeps its configuration until the next write that starts a
+                     handshake, and binning, the
                      east port and ``release_seq`` are not disturbed.
 ===================  ================================================================
 

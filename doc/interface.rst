@@ -43,6 +43,10 @@ synchronously. A reset must be held low for at least 8 cycles of its own clock
 with that clock running. It takes effect at the fourth rising edge of its clock after
 the port falls and is released at the third rising edge after the port rises.
 
+``fabric_clk`` may stop between AHB-Lite transfers. Binning, the east port and
+``release_seq`` do not depend on it, but after a core reset ``prim_ready`` rises only
+once ``fabric_clk`` runs and the configuration resend has arrived (section 8.1).
+
 2.2 Primitive input
 -------------------
 
@@ -197,7 +201,8 @@ covered by a primitive when both of the following hold.
 
 Tiles outside the screen (x of 80 or more, y of 50 or more) are never covered.
 Exactly one reference is appended for every covered tile. A primitive that covers no
-tile is finished when it is accepted, and it still consumes its sequence number.
+tile appends nothing and still consumes its sequence number, and it stays needed until
+its coverage scan has ended in every slice (section 6).
 
 3.4 Sequence check
 ------------------
@@ -207,8 +212,9 @@ plus 1, modulo 2^24, frame-end commands included. The first word after power-up
 must carry 0. A core reset alone keeps the expected number, so the first word after
 it must continue the sequence. A word with another number is binned as usual, sets
 the sticky ``seq_error`` bit of STATUS, stores the expected number in SEQ_EXPECTED,
-and sets the expected number to its own ``seq`` plus 1. A forward jump of less than
-2^23 keeps the release rules of section 6. After a backward jump ``release_seq`` is
+and sets the expected number to its own ``seq`` plus 1. A forward jump keeps the
+release rules of section 6 when every needed number still has an age below 2^23
+after it. After any other forward jump, and after a backward jump, ``release_seq`` is
 unspecified until the next core reset.
 
 4. Flush output formats
@@ -308,15 +314,22 @@ binner keeps accepting primitives during the drain.
 freed. Ages are taken relative to the newest accepted ``seq`` (frame-end commands
 included) as ``age(s) = (newest + 1 - s) mod 2^24``. The set of needed numbers
 contains the ``seq`` of every reference that has been appended and not yet
-transferred on the east port, and of every accepted primitive whose appends are not
-all done. A primitive counts as needed from the cycle after its acceptance.
+transferred on the east port, and of every accepted primitive until every slice has
+ended the coverage scan of its bounding box and its appends are all done. The scan of
+one word in a slice takes up to 250 cycles at LANES = 2, for a box over the whole
+screen. A primitive counts as needed from the cycle after its acceptance. A frame-end
+command may hold ``release_seq`` at or behind its ``seq`` until its end-of-frame beat
+has been transferred.
 
-The following rules hold in every cycle.
+The following rules hold in every cycle, except after a sequence jump that section
+3.4 leaves unspecified.
 
 1. ``age(release_seq) >= age(s)`` for every needed number s. The value never passes
    a needed number in the wrap-aware order.
 2. When nothing is needed, ``release_seq`` reaches ``newest + 1`` within 32 core
-   cycles and stays there while nothing is accepted.
+   cycles and stays there while nothing is accepted. The 32 cycles count from the
+   cycle in which the set became empty, or from the transfer of the last
+   end-of-frame beat when that is later.
 3. No needed number has an age of 2^23 or more, because of the RELEASE_SPAN rule
    below.
 4. ``release_seq`` never moves backwards in the wrap-aware order. A change from r to
@@ -399,7 +412,7 @@ Access                                                     Response
 =========================================================  ==================================
 Read of ID or INIT                                         OKAY, no wait state
 Read of CAP, WATERMARK or RELEASE_SPAN, INIT = 1           OKAY, no wait state, fabric copy
-Read of STATUS, SEQ_EXPECTED or a count, INIT = 1          OKAY after about 5 wait states,
+Read of STATUS, SEQ_EXPECTED or a count, INIT = 1          OKAY after 4 to 7 wait states,
                                                            a fresh snapshot
 Write of CAP, WATERMARK or RELEASE_SPAN, INIT = 1          OKAY, no wait state, handshake
                                                            starts
@@ -414,11 +427,13 @@ IDLE or BUSY transfer, or ``ahb_hsel`` low                 OKAY, no wait state, 
 =========================================================  ==================================
 
 ERROR is the two-cycle AHB-Lite response, with ``ahb_hresp`` high in both cycles and
-``ahb_hreadyout`` low in the first. A write that starts a handshake carries it to the
-core domain, and any access that follows waits with ``ahb_hreadyout`` low until that
-handshake ends. A status read requests its snapshot in the core domain after its
-address phase, so the values are never older than the read. ``ahb_hrdata`` is
-defined only in the final cycle of an OKAY read.
+``ahb_hreadyout`` low in the first. A write that starts a handshake carries the whole
+fabric copy of CAP, WATERMARK and RELEASE_SPAN to the core domain, and any access that
+follows waits with ``ahb_hreadyout`` low until that handshake ends. A status read
+requests its snapshot in the core domain after its address phase, so the values are
+never older than the read. Its 4 to 7 wait states hold at the rated clocks. A slower
+``fabric_clk`` gives fewer, and the wait behind an open handshake comes on top.
+``ahb_hrdata`` is defined only in the final cycle of an OKAY read.
 
 8. Resets
 =========
@@ -434,12 +449,12 @@ fourth rising edge of ``core_clk`` after ``core_rst_n`` falls, and ``prim_ready`
 transfer of the old state, and a generation cut short by the reset is not completed.
 
 After the reset ends, every slice writes the empty state into every bin and then
-reports that it is initialized, about 261 cycles after the slice leaves reset.
+reports that it is initialized (``st_init_done``, section 11.2).
 Meanwhile the fabric side sends the whole configuration to the core again. Until it
 arrives, the core copies of CAP, WATERMARK and RELEASE_SPAN hold their reset values.
 ``prim_ready`` rises only after all eight slices are initialized and that
-configuration has arrived, within 400 core cycles after ``core_rst_n`` rises when the
-fabric domain is out of reset and ``fabric_clk`` runs.
+configuration has arrived, within 400 core cycles of the later of ``core_rst_n``
+rising and the end of the fabric reset, with ``fabric_clk`` running.
 
 The values seen at the ports while the core reset is asserted and in the first cycle
 after it ends are listed in the following table.
@@ -459,8 +474,10 @@ AHB-Lite           Fabric registers answer OKAY, core registers ERROR
 ----------------------
 
 A fabric reset returns the AHB-Lite registers to their reset values and abandons a
-handshake in flight. The core keeps the configuration it holds until the next write,
-so CAP, WATERMARK and RELEASE_SPAN may read back other values than the core uses.
+handshake in flight. The core keeps the configuration it holds until the next write
+that starts a handshake, which is a configuration write or a write of 1 to STATUS
+bit 0 (section 7.2). Until then CAP, WATERMARK and RELEASE_SPAN may read back other
+values than the core uses.
 Binning, the east port, ``release_seq`` and the expected sequence number are not
 disturbed. While the fabric reset
 is in effect, ``ahb_hresp`` is OKAY and transfers are ignored. The reset stays in
@@ -533,6 +550,12 @@ Core reset during a configuration write                    The core receives the
                                                            reset
 Fabric reset during a configuration write                  The core keeps either the whole old
                                                            or the whole new configuration
+Fabric reset during the resend after a core reset          The core receives either the fabric
+                                                           copy from before the fabric reset or
+                                                           the reset values, and ``prim_ready``
+                                                           rises once one of them has arrived
+Status read and the start of a core reset                  ERROR, or OKAY with the values from
+                                                           before the reset
 Word offered in the first cycle after a core reset         Not accepted, ``prim_ready`` is 0
 Word transferred at the edge where a core reset takes      Dropped, and counted in the expected
 effect                                                     sequence number
@@ -631,11 +654,14 @@ same order. The slice may have at most 16 beats sent and not yet retired.
 
 ``rel_seq`` is valid only while ``rel_empty`` is 0. A word taken on ``bc_valid`` in
 cycle t is included in ``rel_empty`` and ``rel_seq`` from cycle t + REL_LAG on, with
-REL_LAG = 3. A reference leaves the needed set of the slice no earlier than its
-``fl_retire`` pulse.
+REL_LAG = 3, and stays included at least until the coverage scan of its box in the
+slice has ended, also when it appends nothing. A reference leaves the needed set of
+the slice no earlier than its ``fl_retire`` pulse.
 
 ``cfg_cap``, ``cfg_watermark`` and ``cfg_release_span`` change only at a core reset
 and in the cycle in which a configuration handshake delivers them. A change of
 ``cfg_cap`` or ``cfg_watermark`` takes effect two cycles after it reaches the slice
 port. ``st_init_done`` is low while the slice is in reset and rises once every bin-state
-row has been written empty, about 261 cycles after the slice leaves reset.
+row has been written empty. That is about 261 cycles after the slice leaves reset at
+LANES = 2, where each lane writes 256 rows, and about 133 cycles at LANES = 4, where
+each lane writes the 128 rows of its one RF.

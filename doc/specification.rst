@@ -117,8 +117,9 @@ Unit                Function                                              Memori
 ==================  ====================================================  ====================
 ``slice_in``        Input register, input FIFO of broadcast words,
                     credit return
-``coverage``        Bounding box and three edge tests on one 2x2 window
-                    of local tiles per cycle, incremental edge stepping
+``coverage``        Bounding box and three edge tests on one 2x1 window
+                    of local tiles per cycle (2x2 at LANES = 4),
+                    incremental edge stepping
 ``update_lane``     Read-modify-write of the 64-bit bin state, bypass     Two 128x64 RFs each
                     at distances 1 to 3, cap and watermark detection,
                     LANES (2) copies
@@ -126,8 +127,8 @@ Unit                Function                                              Memori
                     link SRAM, 8 copies for the banks
 ``chunk_alloc``     Free-chunk prefetch, bump allocation of unused        Two 256x32 SRAMs
                     chunks, free list, chain links
-``flush_engine``    Descriptor registers, chain walk, beat assembly, chain
-                    splice onto the free list, markers
+``flush_engine``    Descriptor registers, chain walk, beat assembly,
+                    chain splice onto the free list, markers
 ``live_tracker``    Live-reference counts by epoch for the release
                     report
 ==================  ====================================================  ====================
@@ -344,9 +345,9 @@ The merge returns it three cycles after the transfer at the earliest.
 
 Each slice reports ``rel_seq`` as the oldest of its floor, its oldest live epoch and
 its oldest unfinished primitive, and ``rel_empty`` when it has none. A primitive stays
-unfinished from its arrival until the tracker has counted its last append. A word
-taken on the broadcast input in cycle t is included in the report from cycle
-t + REL_LAG, with REL_LAG = 3.
+unfinished from its arrival until the coverage scan of its bounding box has ended and
+the tracker has counted its last append. A word taken on the broadcast input in cycle
+t is included in the report from cycle t + REL_LAG, with REL_LAG = 3.
 
 6.2 Top minimum
 ---------------
@@ -385,8 +386,47 @@ flip the wrap-aware comparison after 2^23 of them and could deadlock a full prim
 buffer. When the newest sequence number that a slice has received passes its own
 report by more than RELEASE_SPAN, the slice runs the frame-end walk without a marker.
 Old references then retire without new primitives. RELEASE_SPAN is held below 2^23
-and must also be set within the primitive buffer's size. The walk is started once,
-and another can start only after the report has caught up again.
+and must also be set within the primitive buffer's size.
+
+A walk starts once when the report falls behind. Another starts when the report has
+caught up and falls behind again, or when the slice has taken more than RELEASE_SPAN
+words since the last walk started, at most 2,047, while the report still lags. The
+second rule is needed because a reference appended to a bin that a walk has already
+passed is reported by the first number of its epoch. It can then hold the report
+more than RELEASE_SPAN behind on its own, so the first rule would never start
+another walk.
+
+The walk bound of the interface (section 6, every reference leaves before the newest
+number passes it by RELEASE_SPAN + 2,048) follows from the terms in the following
+table, counted in words accepted at the top for a reference of word s. A walk passes
+down each lane's operation queue like an append, so it emits every reference whose
+word reached the coverage unit's W stage before the walk did. A reference appended
+behind a walk belongs to a word that was at most 18 words behind the slice's newest
+number when that walk started, so the next walk covers it.
+
+===========================================================  ===================
+Term                                                         Words, at most
+===========================================================  ===================
+Word s behind the slice's newest number when the walk        18
+that missed it started (input register, 12-entry FIFO,
+S1 to S4 and W)
+Words taken before the re-arm (RELEASE_SPAN + 1, at most     RELEASE_SPAN + 1,
+2,047), and the two register stages of the request           at most 2,047, + 2
+Wait for the W stage behind a box scan, which fills the      18
+slice's pipeline and stops its input
+Words taken during the walk, which holds each lane's         22
+operation queue until its last bin, so the queues fill
+Beats ahead of the reference at the east port, fewer         1,023
+than 1,024 references stored
+Merge chain and the words between the top and the slice      24
+===========================================================  ===================
+
+The sum is below RELEASE_SPAN + 1,110 for every RELEASE_SPAN up to 2,047 and below
+3,160 above it, so the bound holds for every RELEASE_SPAN from 1 with about 900
+words to spare. While the report lags, walks start at most once every
+min(RELEASE_SPAN + 1, 2,047) words. At the reset value of RELEASE_SPAN no walk
+starts in the workload, so the throughput figures are those of a design without
+the walk.
 
 7. Configuration
 ================
@@ -404,7 +444,9 @@ by the same core reset one cycle ahead of the slice, so the port registers still
 the reset values in the first cycle after the slice leaves reset. ``bc_valid`` and
 ``fl_retire`` are registered in the same way, behind the top's column and retire
 registers. A status read takes a fresh snapshot of the status and counters through
-a second handshake and waits for it.
+a second handshake and waits for it. The snapshot loads only outside a core reset,
+and its acknowledge follows the request alone, so the snapshot is held from the
+acknowledge until the request falls, also across a core reset.
 
 Each side of the configuration handshake waits until the other side's synchronized
 reset status shows it out of reset and idle, so a reset of one side never leaves a
@@ -428,17 +470,21 @@ registers such as the input FIFOs and write queues see the reset.
 
 A reset takes effect at the fourth clock edge after its port falls and is released
 three edges after the port rises. A reset of the core domain alone clears all
-binning state. After it each lane writes the empty state into all 256 rows of its
-two RFs, unused rows included, and the allocator restarts its bump pointer. Each slice then
-raises ``st_init_done``, about 261 cycles after the slice leaves reset. Until all
-eight flags are set and the configuration has been sent again, ``prim_ready`` and
+binning state. After it each lane writes the empty state into every row of its RFs,
+unused rows included, and the allocator restarts its bump pointer. Each slice then
+raises ``st_init_done``. At LANES = 2 a lane writes the 256 rows of its two RFs, and
+the flag rises about 261 cycles after the slice leaves reset. At LANES = 4 a lane
+writes the 128 rows of its one RF, and the flag rises after about 133 cycles. Until
+all eight flags are set and the configuration has been sent again, ``prim_ready`` and
 ``flush_valid`` are low and an AHB access to a core-domain register ends with an
-ERROR response. ``prim_ready`` rises within 400 cycles after ``core_rst_n`` rises.
+ERROR response. ``prim_ready`` rises within 400 cycles of the later of ``core_rst_n``
+rising and the end of the fabric reset, while ``fabric_clk`` runs.
 
 A reset of the fabric domain alone returns the AHB registers to their reset values
 and abandons a handshake in flight. The core keeps its last configuration until the
-next write, and binning continues. ``release_seq`` and the expected sequence number
-are not changed.
+next write that starts a configuration handshake (a configuration write or a write
+of 1 to STATUS bit 0), and binning continues. ``release_seq`` and the expected
+sequence number are not changed.
 
 The core domain takes the fabric reset status from the synchronizer that already
 serves the configuration handshake, and treats a core reset that it sees together
@@ -468,8 +514,9 @@ Clock           Port                      Functional  Shift     Setup          H
 ``fabric_clk``  South edge of the top     2.5 ns      10 ns     75 ps          10 ps
 ==============  ========================  ==========  ========  =============  ============
 
-The modes are ``func`` and ``shift``. In ``shift`` the scan enable is held at 1 by case
-analysis, and both clocks shift at 100 MHz. The two clocks are asynchronous, and
+The modes are ``func`` and ``shift``. In ``func`` the scan enable is held at 0 by case
+analysis. In ``shift`` both clocks run at 100 MHz and the scan enable is timed at that
+period, since it switches between shift and capture. The two clocks are asynchronous, and
 every crossing between them is a two-flop synchronizer or handshake data held stable
 until the synchronized request arrives.
 
@@ -667,8 +714,11 @@ and coverage logic.
 The outline is now a fixed figure in the floorplan script, so that a reasoned RTL change
 moves neither the slice nor the top. The 53% is therefore held where the outline defines
 it: the scan-swapped synthesized cells plus the memories over the core, as placement
-receives them (database 3_scan), without taps, fill or decap. The project's area check
-fails above 53% on that figure. The clock tree, repair buffers and taps come on top of it
+receives them (database 3_scan), without taps, fill or decap. Cells that drive
+nothing, left by output ports of kept modules that no parent reads, are removed at the
+floorplan, and the tied pins of each memory share one tie cell of each kind. The
+project's area check and the floorplan check in CI both fail above 53% on that
+figure. The clock tree, repair buffers and taps come on top of it
 during placement and routing, and the check reports the routed figure and that growth
 beside it (56.5% routed, 3.4 points over the placement input, in run slice-route-2).
 
@@ -1065,15 +1115,22 @@ release_fold       One live reference after everything older retired, at many
                    ring folds its epoch, held beats retired one to four slots
                    after a fold of each ring slot, then one
                    reference held while the epoch ring folds
-release_span       A small RELEASE_SPAN that forces the walk
+release_span       A small RELEASE_SPAN that forces the walk, then one reference
+                   appended behind a walk at RELEASE_SPAN 1, 2, 40, 200, 255, 256
+                   and 600, each gone within RELEASE_SPAN + 2,048 words
 core_reset         A full primitive buffer of 4,096 entries and a core reset alone,
                    both resets with the shortest overlap, then a core reset alone
-                   in mid-traffic and an access in the first cycle after
+                   in mid-traffic and an access in the first cycle after, and a
+                   status read with the core reset falling 0 to 25 ns after its
+                   address phase in 0.2 ns steps, each answered ERROR or OKAY with
+                   the count from before the reset
 fabric_reset       Fabric reset alone while idle and in mid-traffic, access in the
                    first cycle after
 cap_limits         CAP at 1 and 1023, CAP written below live counts, and a bin
                    one short of CAP behind a blocked east port while the lane
-                   takes other appends
+                   takes other appends, and boxes that start off the screen (first
+                   column 80 or 125 to 127, first row 50 or 125 to 127), which
+                   append nothing
 =================  ================================================================
 
 The slice's own mutants check must catch 26 of 30 mutants over all modules and 14 of
