@@ -91,7 +91,6 @@ module binner_slice #(
   logic         head_pop;
   logic         newest_valid;
   logic [23:0]  newest_seq;
-  logic         word_taken;
   logic         input_pending_valid;
   logic [23:0]  input_pending_seq;
   logic         input_idle;
@@ -108,7 +107,6 @@ module binner_slice #(
     .pop           (head_pop),
     .newest_valid  (newest_valid),
     .newest_seq    (newest_seq),
-    .word_taken    (word_taken),
     .pending_valid (input_pending_valid),
     .pending_seq   (input_pending_seq),
     .idle          (input_idle)
@@ -435,7 +433,6 @@ module binner_slice #(
     .input_pending_seq      (input_pending_seq),
     .newest_valid           (newest_valid),
     .newest_seq             (newest_seq),
-    .word_taken             (word_taken),
     .beat_sent              (beat_sent),
     .beat_valid             (beat_valid),
     .beat_epoch             (beat_epoch),

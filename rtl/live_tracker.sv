@@ -25,7 +25,6 @@ module live_tracker (
   input  logic [23:0]  input_pending_seq,
   input  logic         newest_valid,
   input  logic [23:0]  newest_seq,
-  input  logic         word_taken,
 
   // Beats sent and retired
   input  logic         beat_sent,
@@ -368,12 +367,13 @@ module live_tracker (
 
   // A walk starts when the report lags the newest number by more than the
   // span. Another starts once the report has caught up and lags again, or
-  // once more than the span's words (at most 2,047) have been taken since the
-  // last walk while the report still lags. The second rule catches a
-  // reference appended to a bin that the last walk had already passed, which
-  // holds the report back on its own.
+  // once more cycles than the span (at most 2,047) have passed since the last
+  // walk while the report still lags. The second rule catches a reference
+  // appended to a bin that the last walk had already passed, which holds the
+  // report back on its own. It counts cycles, not words, because a full
+  // primitive buffer sends no more words until that reference has left.
   logic [23:0] lag;
-  logic [10:0] walk_words;
+  logic [10:0] walk_cycles;
   logic        lagging;
   logic        walk_due;
   logic        armed;
@@ -386,15 +386,15 @@ module live_tracker (
       walk_due <= 1'b0;
     end else begin
       lagging  <= newest_valid & ~rel_empty & (lag > {1'b0, release_span});
-      walk_due <= ~walk_accept & ((&walk_words) | ({12'd0, walk_words} > release_span));
+      walk_due <= ~walk_accept & ((&walk_cycles) | ({12'd0, walk_cycles} > release_span));
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | walk_accept) begin
-      walk_words <= '0;
-    end else if (word_taken && !(&walk_words)) begin
-      walk_words <= walk_words + 1'b1;
+      walk_cycles <= '0;
+    end else if (!(&walk_cycles)) begin
+      walk_cycles <= walk_cycles + 1'b1;
     end
   end
 

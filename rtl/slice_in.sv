@@ -20,7 +20,6 @@ module slice_in (
   // Sequence numbers for the release report
   output logic         newest_valid,
   output logic [23:0]  newest_seq,
-  output logic         word_taken,
   output logic         pending_valid,
   output logic [23:0]  pending_seq,
 
@@ -130,7 +129,6 @@ module slice_in (
     end
   end
 
-  assign word_taken    = word_valid;
   assign pending_valid = head_valid | word_valid;
   assign pending_seq   = head_valid ? head_data[23:0] : word[23:0];
 
