@@ -194,3 +194,49 @@ R18   A bit that the tracker reads is left out of the     minor     None needed.
                                                                     stage without reset, so the tracker sees      test=release_fold and
                                                                     the same bits in the same cycle.              test=release_span
 ====  ==================================================  ========  ============================================  ====================================
+
+5. Release-span walk and status snapshot
+========================================
+
+Two faults found in the built design changed the release-span walk (specification
+6.3) and the status snapshot (section 7). Both changes were then worked through
+against the requirements and the changed sections by a pass that had no part in
+writing them, with scratch simulations of the whole binner and of the AHB-Lite
+registers. It found the word count of the first version of R19's fix and rows R20
+and R21, and no fault in the snapshot's change. The rows continue the numbering.
+
+====  ==================================================  ========  ============================================  ====================================
+Row   Failing case                                        Severity  Fix                                           Covered by
+====  ==================================================  ========  ============================================  ====================================
+R19   A reference appended behind a release-span walk     serious   A second re-arm rule: while the report lags,  bench run test=release_span (a late
+      was never emitted. RELEASE_SPAN 40: word 0 refers             another walk starts once more cycles than     reference at RELEASE_SPAN 1 to 600,
+      to tile (73, 48) and starts a walk, word 61 refers            RELEASE_SPAN, at most 2,047, have passed      and with the primitive buffer model
+      to tile (5, 0) after the walk has passed its bin.             since the last. The count is of cycles,       at 200 to 400 entries)
+      The slice reports word 61's epoch from 0, so the              because a count of words stopped with a full
+      lag never falls back within RELEASE_SPAN, no                  primitive buffer (RELEASE_SPAN 100, 200
+      second walk starts and release_seq stays at 0.                entries) and hung.
+
+R20   The walk bound of RELEASE_SPAN + 2,048 fails while  serious   No design change. The interface states the    worked case only; no bench run keeps
+      other slices keep the east port busy. CAP 4,                  bound for a walking slice alone at the east   the east port busy with other slices
+      RELEASE_SPAN 2,047: slice 0 holds 400                         port and the merge's share beside it, and a   during a walk
+      one-reference bins, and slices 1 to 7 close a                 full primitive buffer still drains, since
+      one-beat generation about every word. The merge               the walks need no new words. A tighter bound
+      gives slice 0 one generation in eight, and the                would need walk generations to take priority
+      reference of word 1 leaves about 5,240 words after            at the merge or the input to stop during a
+      its own.                                                      walk.
+
+R21   Rule 3 of the release (no needed number reaches an  minor     Rule 3 rests on the primitive buffer, which   interface rule 3; bench run
+      age of 2^23) rested on the walk alone. At                     holds fewer than 2^23 entries and keeps the   test=release_span checks each
+      RELEASE_SPAN 2^23 - 1 the first walk starts only              newest number within its size of              reference's age
+      once a reference is already 2^23 old.                         release_seq. RELEASE_SPAN is set within the
+                                                                    buffer's size.
+
+R22   A status read that met the start of a core reset    serious   The snapshot loads only outside a core        bench run test=core_reset (a count
+      returned a cleared count. The core reset cleared              reset, and its acknowledge follows the        read with the reset swept over 0 to
+      the snapshot acknowledge while the request was                request alone, so the snapshot is held from   25 ns after its address phase)
+      high, and the snapshot reloaded the cleared                   the acknowledge until the request falls. A
+      counters every cycle while the fabric side could              read answers ERROR, or OKAY with the values
+      sample it (PRIM_COUNT 100 read as 0 with the reset            from before the reset.
+      2.2 to 5.0 ns after the acknowledge).
+====  ==================================================  ========  ============================================  ====================================
+

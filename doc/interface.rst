@@ -330,8 +330,9 @@ The following rules hold in every cycle, except after a sequence jump that secti
    cycles and stays there while nothing is accepted. The 32 cycles count from the
    cycle in which the set became empty, or from the transfer of the last
    end-of-frame beat when that is later.
-3. No needed number has an age of 2^23 or more, because of the RELEASE_SPAN rule
-   below.
+3. No needed number has an age of 2^23 or more. The primitive buffer, which holds
+   fewer than 2^23 entries, keeps the newest number within its size of
+   ``release_seq``, and the RELEASE_SPAN rule below keeps a full buffer draining.
 4. ``release_seq`` never moves backwards in the wrap-aware order. A change from r to
    r' always has ``(r' - r) mod 2^24`` below 2^23. Only the power-up load of
    section 8.3 is exempt.
@@ -357,9 +358,14 @@ counts, so the expected number follows it.
 
 A slice whose own oldest needed number falls more than RELEASE_SPAN behind the
 newest ``seq`` that it has received walks all its bins and emits every bin that
-holds a reference, without an end-of-frame beat. With ``flush_ready`` held high and
-fewer than 1,024 references stored in the whole binner, every reference has left
-the east port before the newest accepted ``seq`` passes it by RELEASE_SPAN + 2,048.
+holds a reference, without an end-of-frame beat. While it stays behind, it walks
+again every min(RELEASE_SPAN + 1, 2,047) cycles, with or without new words. With
+``flush_ready`` held high, fewer than 1,024 references stored in the whole binner
+and no beats of other slices at the east port, every reference has left the east
+port before the newest accepted ``seq`` passes it by RELEASE_SPAN + 2,048. Beats of
+other slices delay it further, because the merge sends up to one generation of each
+other slice for each generation of the walking slice (section 9). A full primitive
+buffer always drains, because the walks need no new words.
 
 7. AHB-Lite registers
 =====================

@@ -389,44 +389,52 @@ Old references then retire without new primitives. RELEASE_SPAN is held below 2^
 and must also be set within the primitive buffer's size.
 
 A walk starts once when the report falls behind. Another starts when the report has
-caught up and falls behind again, or when the slice has taken more than RELEASE_SPAN
-words since the last walk started, at most 2,047, while the report still lags. The
+caught up and falls behind again, or when more cycles than RELEASE_SPAN, at most
+2,047, have passed since the last walk started while the report still lags. The
 second rule is needed because a reference appended to a bin that a walk has already
 passed is reported by the first number of its epoch. It can then hold the report
 more than RELEASE_SPAN behind on its own, so the first rule would never start
-another walk.
+another walk. The rule counts cycles rather than words, because a full primitive
+buffer sends no more words until that reference has left.
 
-The walk bound of the interface (section 6, every reference leaves before the newest
-number passes it by RELEASE_SPAN + 2,048) follows from the terms in the following
-table, counted in words accepted at the top for a reference of word s. A walk passes
-down each lane's operation queue like an append, so it emits every reference whose
-word reached the coverage unit's W stage before the walk did. A reference appended
-behind a walk belongs to a word that was at most 18 words behind the slice's newest
-number when that walk started, so the next walk covers it.
+The walk bound of the interface (section 6) follows from the terms in the following
+table, counted for a reference of word s in words accepted at the top, which are at
+most one a cycle. A walk passes down each lane's operation queue like an append, so
+it emits every reference whose word reached the coverage unit's W stage before the
+walk did. A reference appended behind a walk belongs to a word that was at most 16
+words behind the slice's newest number when that walk started, so the next walk
+covers it. Words that cover no tile of the slice pass W during a walk, so the slice
+keeps taking words while it walks.
 
 ===========================================================  ===================
 Term                                                         Words, at most
 ===========================================================  ===================
-Word s behind the slice's newest number when the walk        18
-that missed it started (input register, 12-entry FIFO,
-S1 to S4 and W)
-Words taken before the re-arm (RELEASE_SPAN + 1, at most     RELEASE_SPAN + 1,
-2,047), and the two register stages of the request           at most 2,047, + 2
-Wait for the W stage behind a box scan, which fills the      18
+Word s behind the slice's newest number when the walk        16
+that missed it started (port register, 12-entry FIFO
+whose head is S1, S2 to S4)
+Cycles before the re-arm, and the accept cycle and three     RELEASE_SPAN + 5,
+register stages of the request                               at most 2,051
+Wait for the W stage behind a box scan, which fills the      16
 slice's pipeline and stops its input
-Words taken during the walk, which holds each lane's         22
-operation queue until its last bin, so the queues fill
-Beats ahead of the reference at the east port, fewer         1,023
-than 1,024 references stored
-Merge chain and the words between the top and the slice      24
+Walk up to the reference's bin (256 bins at LANES = 2)       1,279
+and the beats ahead of it at one a cycle, fewer than
+1,024 references stored
+Merge chain and the words between the top and the slice      13
 ===========================================================  ===================
 
-The sum is below RELEASE_SPAN + 1,110 for every RELEASE_SPAN up to 2,047 and below
-3,160 above it, so the bound holds for every RELEASE_SPAN from 1 with about 900
-words to spare. While the report lags, walks start at most once every
-min(RELEASE_SPAN + 1, 2,047) words. At the reset value of RELEASE_SPAN no walk
-starts in the workload, so the throughput figures are those of a design without
-the walk.
+The sum is RELEASE_SPAN + 1,329 for RELEASE_SPAN up to 2,046 and 3,375 above it, so
+the bound of RELEASE_SPAN + 2,048 holds for every RELEASE_SPAN from 1 while no other
+slice has beats at the east port. Beats of other slices are not in the table. The
+merge gives each slice one generation in each of its rounds (section 5), so every
+generation ahead of the reference can wait for one generation of each other slice,
+and other slices that keep the east port busy stretch the bound by up to that
+factor (design review, row R20). A full primitive buffer still drains, because no
+new words arrive and the walks need none.
+
+While the report lags, walks start at most once every min(RELEASE_SPAN + 1, 2,047)
+cycles, and each walks only up to the highest bin appended since the last one. At
+the reset value of RELEASE_SPAN no walk starts in the bench's workload, append burst
+or frame drain, so the throughput figures are those of a design without the walk.
 
 7. Configuration
 ================
