@@ -1531,7 +1531,15 @@ module binner_tb;
     late = next_seq;
     send_tile(tile_id(5, 0));
     repeat (span + SPAN_MARGIN + 64) send_shape(empty_shape());
-    wait_sent();
+
+    // Bounded wait, because a full primitive buffer sends no word until the late reference has left
+    while (send_queue.size() > 0 || prim_valid) begin
+      @(posedge core_clk);
+      if (cycle - progress_cycle > span + SPAN_MARGIN)
+        fail($sformatf("hang: no transfer for %0d cycles, seq %06h inside, release_seq %06h, newest %06h, %s",
+                       cycle - progress_cycle, late, release_seq, newest,
+                       $sformatf("RELEASE_SPAN %0d, primitive buffer %0d entries", span, buffer_entries)));
+    end
     core_cycles(40);
 
     if (outstanding != 0)
@@ -1543,6 +1551,27 @@ module binner_tb;
       fail($sformatf("release_seq %06h after seq %06h left, expected %06h", release_seq, late, newest + 24'd1));
     note($sformatf("release_span: RELEASE_SPAN %0d, late reference %0d words on, oldest needed age %0d",
                    span, offset, release_worst_age));
+  endtask
+
+  // The first reference opens an epoch, and the late one in the same epoch is reported by that
+  // epoch's first number, which holds release_seq there. The bench then stops at the end of the
+  // primitive buffer, so only a walk that re-arms without new words lets it go on.
+  task automatic late_reference_buffer(int span, int entries);
+    int unsigned full_before;
+
+    while (next_seq[7:0] != 8'h00) send_shape(empty_shape());
+    wait_sent();
+    core_cycles(40);
+
+    buffer_entries = entries;
+    full_before    = buffer_full_cycles;
+    late_reference(span, span + 10);
+    buffer_entries = 0;
+
+    if (buffer_full_cycles == full_before)
+      fail($sformatf("primitive buffer of %0d entries never filled, RELEASE_SPAN %0d", entries, span));
+    note($sformatf("release_span: primitive buffer of %0d entries held the bench for %0d cycles", entries,
+                   buffer_full_cycles - full_before));
   endtask
 
   task automatic span_sweep();
@@ -1557,6 +1586,11 @@ module binner_tb;
       late_reference(spans[i], spans[i] + 90);
       late_reference(spans[i], spans[i] + 400);
     end
+
+    // Primitive buffer full behind the walk
+    late_reference_buffer(100, 200);
+    late_reference_buffer(200, 300);
+    late_reference_buffer(200, 400);
     set_watermark(16);
   endtask
 
