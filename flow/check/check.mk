@@ -151,7 +151,7 @@ check-selftest: $(APPROVED_CELLS)
 	  CHECK_SLVT_PCT=35 CHECK_UTILIZATION_PCT=53 CHECK_CHANNEL_UM=12 CHECK_RESULT=$(SELFTEST)/area.txt \
 	  $(CHECK_OPENROAD) flow/check/area.tcl || failed=1; \
 	$(SELFTEST_EXPECT) slice-check "FAIL  utilization at most 53%" "floorplan checks failed" -- \
-	  env PLATFORM_DIR=$(APPROVED_PLATFORM) SLICE_BUILD=$(SELFTEST) \
+	  env PLATFORM_DIR=$(APPROVED_PLATFORM) SLICE_BUILD=$(SELFTEST) SLICE_ROOT=$(CURDIR) \
 	  SLICE_CHECK_DB=$(SELFTEST)/slice_dense.odb SLICE_CHECK_SCAN_DB=$(SELFTEST)/slice_dense.odb \
 	  $(CHECK_OPENROAD) flow/slice/check_floorplan.tcl || failed=1; \
 	$(SELFTEST_EXPECT) check-scan "scan_case FAIL 1 of 2 chains" -- \

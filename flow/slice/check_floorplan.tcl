@@ -27,6 +27,9 @@ proc verdict {name passed value} {
 
 proc microns {value} {
   global dbu
+  if {$value eq ""} {
+    return "-"
+  }
   return [expr {double($value) / $dbu}]
 }
 
@@ -97,7 +100,8 @@ verdict "banks west to east on south edge" \
 # Middle band: RF0 RF1 link0 link1 RF2 RF3 from west to east
 set rfs   [macros_of fakeregfile_128x64]
 set links [macros_of fakeram7_256x32]
-set band  [list [lindex $rfs 0] [lindex $rfs 1] [lindex $links 0] [lindex $links 1] [lindex $rfs 2] [lindex $rfs 3]]
+set band  [lsearch -all -inline -not -exact \
+  [list [lindex $rfs 0] [lindex $rfs 1] [lindex $links 0] [lindex $links 1] [lindex $rfs 2] [lindex $rfs 3]] ""]
 set band_orients [lmap inst $band {$inst getOrient}]
 set band_xs      [lmap inst $band {[$inst getBBox] xMin}]
 verdict "RFs and link SRAMs as planned" \
@@ -186,6 +190,9 @@ foreach inst [$block getInsts] {
 # Placement buffers may sit on any link, so each link is followed through
 # buffer trees to the next SI pin or to the chain's output port.
 proc buffered_nets {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
   set found [list $net]
   set index 0
   while {$index < [llength $found]} {
@@ -205,17 +212,25 @@ proc buffered_nets {net} {
   return $found
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
-set enable_nets [buffered_nets $scan_enable]
+# A port that is missing ends its search at once, so the verdicts below fail
+proc port_net {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port eq "NULL"} {
+    return "NULL"
+  }
+  return [$port getNet]
+}
+
+set enable_nets [buffered_nets [port_net scan_en]]
 set chained 0
 set lengths {}
 set enables_off 0
 foreach chain {0 1 2 3} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [port_net "scan_in\[$chain\]"]
   set end_port [$block findBTerm "scan_out\[$chain\]"]
   set length 0
   set ended 0
-  while {!$ended && $length <= $scan_flops} {
+  while {$net ne "NULL" && !$ended && $length <= $scan_flops} {
     set next "NULL"
     foreach link [buffered_nets $net] {
       foreach bterm [$link getBTerms] {
@@ -254,8 +269,12 @@ verdict "scan enables on scan_en" [expr {$enables_off == 0}] "$enables_off flops
 # -----------------------------------------------------------------------------
 set tech [$db getTech]
 set top_level [[$tech findLayer M6] getRoutingLevel]
-set min_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
-set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+proc routing_layer_name {level} {
+  set layer [[[ord::get_db] getTech] findRoutingLayer $level]
+  return [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
+}
+set min_layer [routing_layer_name [$block getMinRoutingLayer]]
+set max_layer [routing_layer_name [$block getMaxRoutingLayer]]
 set high_shapes 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
