@@ -106,12 +106,14 @@ set_input_delay  {*}$fabric_edge -max 1250 [get_ports scan_en] -add_delay
 set_input_delay  {*}$fabric_edge -min 0    [get_ports scan_en] -add_delay
 
 # scan_en has a budget on each clock, and each clock's flops take it from
-# their own clock's budget. Its arrival on one clock is not captured by the
-# other clock's flops, which the 1.25 ns bound between the clocks would
-# otherwise hold to that clock's whole budget plus the enable tree.
+# their own clock's budget. Between the clocks it only has to settle within
+# one shift period, which replaces the 1.25 ns bound that would otherwise
+# hold it to the other clock's whole budget plus the enable tree.
 if {$mode eq "shift"} {
-  set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+  set_max_delay -ignore_clock_latency $core_period \
+    -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  set_max_delay -ignore_clock_latency $fabric_period \
+    -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
 }
 set_input_delay  {*}$core_edge   -max 625  $core_scan_inputs
 set_input_delay  {*}$core_edge   -min 0    $core_scan_inputs
