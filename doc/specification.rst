@@ -1125,7 +1125,10 @@ release_fold       One live reference after everything older retired, at many
                    reference held while the epoch ring folds
 release_span       A small RELEASE_SPAN that forces the walk, then one reference
                    appended behind a walk at RELEASE_SPAN 1, 2, 40, 200, 255, 256
-                   and 600, each gone within RELEASE_SPAN + 2,048 words
+                   and 600, each gone within RELEASE_SPAN + 2,048 words, with the
+                   primitive buffer model full at 200 to 400 entries, and in the
+                   walking lane at RELEASE_SPAN 300 and 400, where it must not
+                   leave before a second walk may start
 core_reset         A full primitive buffer of 4,096 entries and a core reset alone,
                    both resets with the shortest overlap, then a core reset alone
                    in mid-traffic and an access in the first cycle after, and a

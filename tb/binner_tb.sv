@@ -193,6 +193,17 @@ module binner_tb;
   // Words past RELEASE_SPAN by which every reference has left
   localparam int SPAN_MARGIN = 2048;
 
+  // Walk spacing behind a late reference, cycles 0 until seen
+  bit           spacing_check       = 1'b0;
+  logic [23:0]  spacing_first_seq   = '0;
+  logic [23:0]  spacing_late_seq    = '0;
+  logic [23:0]  spacing_lag_seq     = '0;
+  logic [23:0]  spacing_epoch_seq   = '0;
+  int unsigned  spacing_lag_cycle   = 0;
+  int unsigned  spacing_epoch_cycle = 0;
+  int unsigned  spacing_first_left  = 0;
+  int unsigned  spacing_late_left   = 0;
+
   // Primitive buffer of the setup unit, off while 0
   int           buffer_entries = 0;
   int unsigned  buffer_full_cycles = 0;
@@ -296,6 +307,9 @@ module binner_tb;
     end
     seq_expected = seq + 24'd1;
 
+    if (spacing_check && seq == spacing_lag_seq) spacing_lag_cycle = cycle;
+    if (spacing_check && seq == spacing_epoch_seq) spacing_epoch_cycle = cycle;
+
     // Frame end closes every open bin of the frame
     if (word[24]) begin
       foreach (touched_list[i]) begin
@@ -376,6 +390,9 @@ module binner_tb;
       if (early_smallest == 0 || position < early_smallest) early_smallest = position;
     end
     tile_pos[tile] = last ? 0 : position;
+
+    if (spacing_check && entry.seq == spacing_first_seq) spacing_first_left = cycle;
+    if (spacing_check && entry.seq == spacing_late_seq) spacing_late_left = cycle;
 
     // Needed set and frame
     needed[entry.seq]--;
@@ -1519,17 +1536,34 @@ module binner_tb;
   endtask
 
   // A reference in the last bin of lane 0 of slice 1 holds the report back and starts the
-  // walk. A second one, to the first bin of lane 1, arrives after the walk has passed that bin.
-  task automatic late_reference(int span, int offset);
+  // walk. A second one, by default to the first bin of lane 1, arrives after the walk has passed
+  // that bin.
+  task automatic late_reference(int span, int offset, int late_tile = tile_id(5, 0));
+    logic [23:0] first;
     logic [23:0] late;
 
     set_span(span);
     release_worst_age = 0;
 
+    // Words whose acceptance allows the next walk
+    // The first walk needs word 0 and a word more than RELEASE_SPAN past the first number of its
+    // epoch. A walk after the report has caught up needs one past the late reference's epoch.
+    first = next_seq;
+    late  = first + 24'(offset);
+    spacing_check       = tile_slice(late_tile) == 1 && tile_lane(late_tile) == tile_lane(tile_id(73, 48));
+    spacing_first_seq   = first;
+    spacing_late_seq    = late;
+    spacing_lag_seq     = {first[23:8], 8'h00} + 24'(span) + 24'd1;
+    spacing_epoch_seq   = {late[23:8], 8'h00} + 24'(span) + 24'd1;
+    spacing_lag_cycle   = 0;
+    spacing_epoch_cycle = 0;
+    spacing_first_left  = 0;
+    spacing_late_left   = 0;
+    if (24'(spacing_lag_seq - first) >= HALF_RANGE) spacing_lag_seq = first;
+
     send_tile(tile_id(73, 48));
     repeat (offset - 1) send_shape(empty_shape());
-    late = next_seq;
-    send_tile(tile_id(5, 0));
+    send_tile(late_tile);
     repeat (span + SPAN_MARGIN + 64) send_shape(empty_shape());
 
     // Bounded wait, because a full primitive buffer sends no word until the late reference has left
@@ -1551,6 +1585,40 @@ module binner_tb;
       fail($sformatf("release_seq %06h after seq %06h left, expected %06h", release_seq, late, newest + 24'd1));
     note($sformatf("release_span: RELEASE_SPAN %0d, late reference %0d words on, oldest needed age %0d",
                    span, offset, release_worst_age));
+
+    // Walk spacing
+    // A walk emits its lane's bins in ascending order, so a late reference below word 0's bin that
+    // leaves after word 0 was emitted by a later walk. That walk starts either min(RELEASE_SPAN + 1,
+    // 2,047) cycles after the first one, while the report lags throughout, or, once the report has
+    // caught up, when a word passes the late reference's epoch by more than RELEASE_SPAN.
+    if (spacing_check) begin
+      int unsigned walk_gap;
+      int unsigned earliest;
+
+      spacing_check = 1'b0;
+      walk_gap = span < 2047 ? span + 1 : 2047;
+      if (spacing_late_left < spacing_first_left)
+        fail($sformatf("seq %06h left before seq %06h, so the first walk took it and the spacing went unchecked",
+                       late, first));
+
+      earliest = spacing_lag_cycle + walk_gap;
+      if (spacing_epoch_cycle < earliest) earliest = spacing_epoch_cycle;
+      if (spacing_late_left <= earliest)
+        fail($sformatf("seq %06h left %0d cycles after seq %06h, before a second walk may start %s", late,
+                       int'(spacing_late_left - spacing_lag_cycle), spacing_lag_seq,
+                       $sformatf("with RELEASE_SPAN %0d (after %0d cycles, or after seq %06h at %0d cycles)", span,
+                                 walk_gap, spacing_epoch_seq, int'(spacing_epoch_cycle - spacing_lag_cycle))));
+      else
+        note($sformatf("release_span: seq %06h left %0d cycles after seq %06h, %0d after the earliest allowed",
+                       late, int'(spacing_late_left - spacing_lag_cycle), spacing_lag_seq,
+                       int'(spacing_late_left - earliest)));
+    end
+  endtask
+
+  task automatic align_epoch();
+    while (next_seq[7:0] != 8'h00) send_shape(empty_shape());
+    wait_sent();
+    core_cycles(40);
   endtask
 
   // The first reference opens an epoch, and the late one in the same epoch is reported by that
@@ -1559,10 +1627,7 @@ module binner_tb;
   task automatic late_reference_buffer(int span, int entries);
     int unsigned full_before;
 
-    while (next_seq[7:0] != 8'h00) send_shape(empty_shape());
-    wait_sent();
-    core_cycles(40);
-
+    align_epoch();
     buffer_entries = entries;
     full_before    = buffer_full_cycles;
     late_reference(span, span + 10);
@@ -1576,6 +1641,7 @@ module binner_tb;
 
   task automatic span_sweep();
     int spans [7] = '{1, 2, 40, 200, 255, 256, 600};
+    int spacing_spans [2] = '{300, 400};
 
     max_cycles = 200000;
     set_watermark(1);
@@ -1585,6 +1651,14 @@ module binner_tb;
       late_reference(spans[i], spans[i] + 3);
       late_reference(spans[i], spans[i] + 90);
       late_reference(spans[i], spans[i] + 400);
+    end
+
+    // Late reference in the walking lane, appended just behind the first walk
+    // RELEASE_SPAN lies above the 250 bins that the first walk takes in that lane, so a second
+    // walk that follows it too closely sends the late reference before the spacing allows.
+    foreach (spacing_spans[i]) begin
+      align_epoch();
+      late_reference(spacing_spans[i], spacing_spans[i] + 10, lane_tile(1, 0, 0));
     end
 
     // Primitive buffer full behind the walk
