@@ -1538,7 +1538,7 @@ module binner_tb;
   // A reference in the last bin of lane 0 of slice 1 holds the report back and starts the
   // walk. A second one, by default to the first bin of lane 1, arrives after the walk has passed
   // that bin.
-  task automatic late_reference(int span, int offset, int late_tile = tile_id(5, 0));
+  task automatic late_reference(int span, int offset, int late_tile = tile_id(5, 0), int first_tile = tile_id(73, 48));
     logic [23:0] first;
     logic [23:0] late;
 
@@ -1550,7 +1550,7 @@ module binner_tb;
     // epoch. A walk after the report has caught up needs one past the late reference's epoch.
     first = next_seq;
     late  = first + 24'(offset);
-    spacing_check       = tile_slice(late_tile) == 1 && tile_lane(late_tile) == tile_lane(tile_id(73, 48));
+    spacing_check       = tile_slice(late_tile) == tile_slice(first_tile) && tile_lane(late_tile) == tile_lane(first_tile);
     spacing_first_seq   = first;
     spacing_late_seq    = late;
     spacing_lag_seq     = {first[23:8], 8'h00} + 24'(span) + 24'd1;
@@ -1561,7 +1561,7 @@ module binner_tb;
     spacing_late_left   = 0;
     if (24'(spacing_lag_seq - first) >= HALF_RANGE) spacing_lag_seq = first;
 
-    send_tile(tile_id(73, 48));
+    send_tile(first_tile);
     repeat (offset - 1) send_shape(empty_shape());
     send_tile(late_tile);
     repeat (span + SPAN_MARGIN + 64) send_shape(empty_shape());
@@ -1659,6 +1659,16 @@ module binner_tb;
     foreach (spacing_spans[i]) begin
       align_epoch();
       late_reference(spacing_spans[i], spacing_spans[i] + 10, lane_tile(1, 0, 0));
+    end
+
+    // The same at RELEASE_SPAN 300 in every slice, from the tile at slice 1's (73, 48)
+    for (int slice = 0; slice < 8; slice++) begin
+      int first_tile;
+
+      if (slice == 1) continue;
+      first_tile = tile_id(72 + slice % 4, 48 + slice / 4);
+      align_epoch();
+      late_reference(300, 310, lane_tile(slice, tile_lane(first_tile), 0), first_tile);
     end
 
     // Primitive buffer full behind the walk
