@@ -74,6 +74,7 @@ ndr-spacing-2     draft     repair      --         --        --      0         0
 top-spacing-1     draft     repair      -4.6       -0.012    -22.1   0         0      trial            `make_signoff_4.rst`_
 top-grt-7         c4bbe17   global      +11.7      0.0       +6.7    0         --     --               `make_signoff_4.rst`_
 make-signoff-5    2fe92a0   sign-off    +19.2      0.0       +10.0   0         12     FAIL: routing    `make_signoff_5.rst`_
+make-signoff-6    e75479a*  sign-off    +47.1      0.0       +10.0   0         0      OPEN: mutants    `make_signoff_6.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -113,4 +114,5 @@ make-signoff-5    2fe92a0   sign-off    +19.2      0.0       +10.0   0         1
 .. _make_signoff_3.rst: make_signoff_3.rst
 .. _make_signoff_4.rst: make_signoff_4.rst
 .. _make_signoff_5.rst: make_signoff_5.rst
+.. _make_signoff_6.rst: make_signoff_6.rst
 .. _slice_util_1.rst: slice_util_1.rst

@@ -15,46 +15,43 @@ eight times. The top (`binner`) holds the eight slices and a central spine with
 the broadcast, flush merge, release minimum and AHB registers. The core clock
 runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
-![Routed top, run make-signoff-4](runs/make_signoff_4_top.png)
+![Routed top, run make-signoff-6](runs/make_signoff_6_top.png)
 
 ## Status
 
 The design is **not signed off**. The latest build of main is run
-make-signoff-4, one `make signoff` in a clean clone of commit e0f1b73 with an
-empty build folder, which rebuilt both levels, signed each off and ran the
-project's checks in 199 minutes (runs/make_signoff_4.rst). Release 1.0 (commit
-3477e7e, run make-signoff-3) stays the hand-off. The next build, make-signoff-5
-(clean clone of commit 2fe92a0), was stopped 30 minutes into the top's sign-off
-when its session's time ran out: on a slower machine each step took about twice
-as long (runs/make_signoff_5.rst). Its slice sign-off repeated
-make-signoff-4's SIGNOFF PASS with the same figures to the last digit.
+make-signoff-6, one `make signoff` in a clean clone of commit e75479a with an
+empty build folder, which rebuilt both levels after three RTL mends (off-screen
+bounding boxes, the release-span walk's re-arm, the status snapshot across a
+core reset) and the restored `scan_en` timing and utilization checks. The
+top's sign-off and the project checks were then run again on the same
+databases with the constraints and bench of commit a26c615, whose later
+commits change no layout input (runs/make_signoff_6.rst). Release 1.0 (commit
+3477e7e, run make-signoff-3) stays the hand-off.
 
 - The slice (`binner_slice`) is signed off: **SIGNOFF PASS** in the func and shift
-  modes, 28 groups, with setup +7.5 ps at SS, hold +9.5 ps at FF, clock slew
-  34.6 ps at TT, static IR drop 0.32% and no DRC marker.
-- The slice's utilization now meets its target: 52.89% of the core at placement
-  against 53%, from three cuts found by runs slice-util-1 and -2
-  (runs/slice_util_1.rst) and applied in commit e0f1b73.
-- The top (`binner`) is not signed off. Its sign-off passes 27 groups, among them
-  slack (setup +27.2 ps at SS, hold +10.0 ps at FF in both modes), electrical,
-  clocks, IR drop (1.84%), DRC, LVS, equivalence and the gate-level bench. The
-  routing group fails on 6 spacing markers on M6 beside the clock trunk's wide
-  wires, which make-signoff-3 did not have: the trunk's routing rule gives 64 nm
-  of spacing where the layer's table asks 72 nm beside a wide wire. Trials on the routed
-  database with the rule's spacing at 72 nm cleared them (ndr-spacing-1 and -2)
-  or cost the timing (top-spacing-1), and commit c4bbe17 sets that spacing at
-  the clock tree. It was judged at global route only (top-grt-7), and
-  make-signoff-5 built the top on it to GDS with 0 router markers after each
-  round, but its sign-off failed the routing group again, with 12 markers and
-  3 shorts on M6 in the same place beside a trunk delay net, so that fix did
-  not work (slack, electrical, clocks and IR passed there, setup +19.2 ps). The mutant score, 25 of
-  30 caught against 26, stays open after three analyses of the five survivors.
-- Clock insertion fails: 674.9 ps from the core port against 595 ps (best
-  673.2 ps in make-signoff-3) after four attempts. The routed trunk leaves M6
-  under the supply grid's via stacks, so the slice clock pins come at 389 to
-  408 ps against the trunk's 330 ps budget.
-- Flat timing, the cell list, scan shift and scan ports, and the four-state reset
-  check pass.
+  modes, 28 groups, with setup +9.8 ps at SS, hold +4.7 ps at FF, `scan_en`
+  timed in the shift mode (+8.2 ns at the 10 ns shift period), clock slew
+  31.2 ps at TT, static IR drop 0.29% and no DRC marker.
+- The slice's placement input is 52.85% of the core against 53%, after the
+  floorplan drops 158 cells that drive nothing and shares the macros' tie
+  cells; CI's floorplan check now holds that figure to 53%.
+- The top (`binner`) gives **SIGNOFF OPEN**: 28 groups pass, among them slack
+  (setup +47.1 ps at SS, hold +10.0 ps at FF, both modes, `scan_en` timed in
+  shift), routing (no marker, short or open), DRC, LVS, IR drop (1.84%),
+  equivalence and the gate-level bench. Only the mutant score is open, 25 of
+  30 caught against 26, with the same five survivors as before. The routing
+  markers of make-signoff-4 and -5 beside the trunk's delay nets did not
+  appear in this build; their cause was not found.
+- Clock insertion fails: 698.2 ps from the core port against 595 ps, and the
+  overall skew is now over its limit, 114.4 ps against 100 ps. The routed trunk
+  leaves M6 under the supply grid's via stacks, so the slice clock pins come at
+  379 to 390 ps against the trunk's 330 ps budget.
+- Flat timing in both modes, the cell list, area, scan shift and scan ports,
+  and the four-state reset check pass.
+- The release-span walk bound of the interface holds for a walking slice alone
+  at the east port; other slices that keep the port busy stretch it (design
+  review R20, no design change, no bench run).
 
 Each open item stands in `signoff/pending` with its figure, run and cause; the
 project's own checks are listed there under keys without a colon. The runs that
@@ -68,26 +65,26 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.25 ns | setup +7.5 ps at SS, hold +9.5 ps at FF (sign-off, both modes) | make-signoff-4, e0f1b73 |
-| Core clock, top | 1.25 ns | setup +27.2 ps at SS, hold +10.0 ps at FF (sign-off, both modes) | make-signoff-4, e0f1b73 |
-| Fabric clock | 2.5 ns | setup and hold met at every corner | make-signoff-4, e0f1b73 |
-| Slice cells | 26,000 planned, 52,000 ceiling | 39,574 synthesized, 41,597 placed (LANES = 2) | make-signoff-4, e0f1b73 |
-| Top cells | 12,000 planned | 24,163 synthesized, slices as black boxes (sign-off's size check passed) | make-signoff-4, e0f1b73 |
+| Core clock, slice | 1.25 ns | setup +9.8 ps at SS, hold +4.7 ps at FF (sign-off, both modes) | make-signoff-6, e75479a |
+| Core clock, top | 1.25 ns | setup +47.1 ps at SS, hold +10.0 ps at FF (sign-off, both modes) | make-signoff-6, e75479a (constraints of a26c615) |
+| Fabric clock | 2.5 ns | setup and hold met at every corner | make-signoff-6, e75479a |
+| Slice cells | 26,000 planned, 52,000 ceiling | 39,521 synthesized, 41,274 placed (LANES = 2) | make-signoff-6, e75479a |
+| Top cells | 12,000 planned | 23,828 synthesized, slices as black boxes (sign-off's size check passed) | make-signoff-6, e75479a |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
-| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | make-signoff-4, e0f1b73 |
-| Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | make-signoff-4, e0f1b73 |
-| Slice utilization | 53% of the core at placement | 52.89% (placement input), 54.16% routed | check-area in make-signoff-4, e0f1b73 |
-| SLVT share per level | at most 35% | slice 17.5%, top 4.2% of cells | check-area in make-signoff-4, e0f1b73 |
-| `prim_rate_pct` | at least 95 | 100 | make-signoff-4, e0f1b73 |
-| `append_rate_pct` | at least 95 | 100 | make-signoff-4, e0f1b73 |
-| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | make-signoff-4, e0f1b73 |
-| `flush_latency_cycles` | at most 17 | 9 | make-signoff-4, e0f1b73 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 (open) and 16 of 20 | make-signoff-4, e0f1b73 |
-| Coverage | 90% of lines and branches | slice 99.8% of lines, 99.7% of branches; top 99.2% and 99.4% | make-signoff-4, e0f1b73 |
-| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 674.9 ps from the core port (open after four attempts; best 673.2 ps in make-signoff-3), 266.6 ps inside the slice; slice clock pins at 389.3 to 408.3 ps | check-clock in make-signoff-4, e0f1b73 |
-| Clock skew | 100 ps overall, 60 ps in a slice | 86.7 ps overall; 67.1 ps over the slice's registers and memories in check-clock (open against 60), 53.0 ps over its registers in the slice's sign-off | check-clock and slice sign-off in make-signoff-4, e0f1b73 |
-| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.32% (2.03 mV); top 1.84% (11.6 mV) | make-signoff-4, e0f1b73 |
-| Channels between slices | at most 12 um | 10.84 um | check-area in make-signoff-4, e0f1b73 |
+| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | make-signoff-6, e75479a |
+| Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | make-signoff-6, e75479a |
+| Slice utilization | 53% of the core at placement | 52.85% (placement input), 54.14% routed | check-area in make-signoff-6, e75479a |
+| SLVT share per level | at most 35% | slice 17.5%, top 4.1% of cells | check-area in make-signoff-6, e75479a |
+| `prim_rate_pct` | at least 95 | 100 | make-signoff-6, e75479a |
+| `append_rate_pct` | at least 95 | 100 | make-signoff-6, e75479a |
+| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | make-signoff-6, e75479a |
+| `flush_latency_cycles` | at most 17 | 9 | make-signoff-6, e75479a |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 (open) and 16 of 20 | make-signoff-6 (top bench of a26c615) |
+| Coverage | 90% of lines and branches | slice 99.8% of lines, 99.7% of branches; top 99.5% and 99.6% | make-signoff-6 |
+| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 698.2 ps from the core port (open after four attempts; best 673.2 ps in make-signoff-3), 286.0 ps inside the slice; slice clock pins at 378.8 to 390.1 ps | check-clock in make-signoff-6, e75479a |
+| Clock skew | 100 ps overall, 60 ps in a slice | 114.4 ps overall (open); 80.0 ps over the slice's registers and memories in check-clock (open against 60), 70.2 ps over its registers in the slice's sign-off | check-clock and slice sign-off in make-signoff-6, e75479a |
+| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.29% (1.84 mV); top 1.84% (11.6 mV) | make-signoff-6, e75479a |
+| Channels between slices | at most 12 um | 10.84 um | check-area in make-signoff-6, e75479a |
 
 ## Running
 
@@ -119,6 +116,11 @@ steps that passed and failed.
 
 `build/` holds every generated file. It may be a link to a cache folder.
 
+The trunk diagnostics (`binner-trunk-report`, `binner-trunk-trial`) stay
+outside the build and CI. Their recorded runs were made on the routed tops of
+commit 2b10695 (trunk-width-1) and commit e0f1b73 (top-spacing-1), and they run
+on the routed top of any later commit.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -145,13 +147,15 @@ for `make model`.
 Release 1.0 is commit 3477e7e: the design, flow and checks of commit 28b71e6,
 which run make-signoff-3 built from a clean clone, with that run's figures
 recorded in that commit's `runs/signoff.csv` (main's now holds those of
-make-signoff-4). It is not signed off: the slice passes
+make-signoff-6). It is not signed off: the slice passes
 `signoff run`, the top gives SIGNOFF OPEN on the mutant score (top-so-9), and
 the project's clock-insertion and utilization checks fail, each listed in
 `signoff/pending` with its best figure, cause and attempts. `signoff run
 --release` was not run, since the top is not signed off. Main has met the
 utilization target since commit e0f1b73 (make-signoff-4), but that build's top
-fails its routing group, so no release was made from it.
+fails its routing group, so no release was made from it. make-signoff-6's top
+gives SIGNOFF OPEN on the mutant score, as release 1.0 did, and its clock check
+fails on insertion and skew; no release was cut from it.
 
 The release contains, for each level, the hand-off views that `make views`
 writes into `build/handoff` from the databases of make-signoff-3 and the
