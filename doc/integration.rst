@@ -139,24 +139,24 @@ Clock           Corner  Mean arrival   Port skew    Limit of skew
 
 The project's clock check measures the whole core clock tree flat at SS, slice
 registers and memories included. Its figures on the databases of run
-make-signoff-3 are given below, with two figures of that run's sign-off. Insertion is over
-its limit, so the 595 ps that the neighbours assume does not hold; skew is within
-its limit.
+make-signoff-6 are given below, with two figures of that run's sign-off. Insertion and
+skew are both over their limits, so the 595 ps and 100 ps that the neighbours assume
+do not hold.
 
 =====================================  ===================  ==========  ==========================
 Figure                                 Measured             Limit       Source
 =====================================  ===================  ==========  ==========================
-Insertion, core port to any sink       584.8 to 673.2 ps    595 ps      clock check
-Skew over all sinks                    88.4 ps              100 ps      clock check
-Slice clock pins                       379.2 to 390.0 ps                clock check
-Insertion inside a slice               283.1 to 283.6 ps    350 ps      clock check
-Skew inside a slice                    77.6 ps              80 ps       clock check
-Skew inside a slice, registers only    70.7 ps              80 ps       slice sign-off
-Clock slew of the top at TT            35.2 ps              60 ps       top sign-off
+Insertion, core port to any sink       583.8 to 698.2 ps    595 ps      clock check
+Skew over all sinks                    114.4 ps             100 ps      clock check
+Slice clock pins                       378.8 to 390.1 ps                clock check
+Insertion inside a slice               285.1 to 286.0 ps    350 ps      clock check
+Skew inside a slice                    80.0 ps              80 ps       clock check
+Skew inside a slice, registers only    70.2 ps              80 ps       slice sign-off
+Clock slew of the top at TT            36.3 ps              60 ps       top sign-off
 =====================================  ===================  ==========  ==========================
 
 The slice clock pins are 49 to 60 ps later than the trunk's 330 ps budget. On
-global routes the trunk reached them at 310.7 to 313.3 ps in the same run; the
+global routes the trunk reached them at 310.7 to 313.3 ps in run make-signoff-3; the
 routed trunk leaves M6 for M5 and M4 where the supply grid's via stacks stand,
 which takes two to three times its estimated wire delay. Four attempts are recorded in the project's run
 records; a neighbour that must match the block's insertion should take the
@@ -241,24 +241,24 @@ through the top flops of column k/4. Chain 16 holds the fabric-domain flops. Clo
 gates take their test enable from ``scan_en``. ``scan_en`` must be 0 in functional
 operation, and with it low ``scan_out`` has no function.
 
-The chains of the final top of run make-signoff-3 are listed below with their
+The chains of the final top of run make-signoff-6 are listed below with their
 lengths in flops, as the project's scan-shift simulation measured them. The slice's
-four chains hold 1,983, 1,983, 1,983 and 1,984 flops. The binner interface
+four chains hold 1,971, 1,971, 1,971 and 1,972 flops. The binner interface
 (section 2.6) gives the order of the segments within a chain.
 
 =========  =========  =========  ===========  =========  ==========
 Chains     Clock      Slices     Top flops    Length     Inverted
 =========  =========  =========  ===========  =========  ==========
-0 to 2     core       0 and 4    434          4,400      no
-3          core       0 and 4    434          4,402      no
-4 to 6     core       1 and 5    784          4,750      no
-7          core       1 and 5    785          4,753      yes
-8, 10      core       2 and 6    365          4,331      yes
-9          core       2 and 6    366          4,332      no
-11         core       2 and 6    366          4,334      no
-12, 14     core       3 and 7    225          4,191      yes
-13         core       3 and 7    226          4,192      no
-15         core       3 and 7    226          4,194      no
+0 to 2     core       0 and 4    434          4,376      no
+3          core       0 and 4    434          4,378      no
+4 to 6     core       1 and 5    732          4,674      no
+7          core       1 and 5    732          4,676      no
+8          core       2 and 6    417          4,359      yes
+9, 10      core       2 and 6    418          4,360      no
+11         core       2 and 6    418          4,362      no
+12, 14     core       3 and 7    225          4,167      yes
+13         core       3 and 7    226          4,168      no
+15         core       3 and 7    226          4,170      no
 16         fabric     none       147          147        yes
 =========  =========  =========  ===========  =========  ==========
 
