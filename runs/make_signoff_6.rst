@@ -224,9 +224,12 @@ at 698.2 ps; the cause of the wider spread was not traced.
   binner:mutants.
 - The walk bound fails while other slices keep the east port busy (design
   review R20); no bench run covers that case, and the design was not changed.
-- The slice's sign-off ran with the bench of commit 84ab87b, before the
-  full-buffer and walk-spacing cases; the top's final sign-off ran with
-  a26c615's bench.
+- The slice's sign-off in the build ran with the bench of commit 84ab87b,
+  before the full-buffer and walk-spacing cases. It was run again on the same
+  slice with the bench and documents of commit 1ed2190 (``make signoff-slice
+  SIGNOFF_RECORD=--record``, 16 minutes): SIGNOFF PASS, 28 groups, with the
+  same figures to the last digit, mutants 26 of 30 and 19 of 20, and
+  ``runs/signoff.csv`` unchanged.
 - The cause of make-signoff-4 and -5's routing markers beside the trunk's
   delay nets was not found; they did not appear in this build.
 - ``make views`` and ``signoff run --release`` were not run.
