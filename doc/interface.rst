@@ -317,7 +317,8 @@ contains the ``seq`` of every reference that has been appended and not yet
 transferred on the east port, and of every accepted primitive until every slice has
 ended the coverage scan of its bounding box and its appends are all done. The scan of
 one word in a slice takes up to 250 cycles at LANES = 2, for a box over the whole
-screen. A primitive counts as needed from the cycle after its acceptance. A frame-end
+screen, and also waits while a release-span walk holds a lane's operation queue, up
+to one walk (256 bins at LANES = 2; specification, section 6.3). A primitive counts as needed from the cycle after its acceptance. A frame-end
 command may hold ``release_seq`` at or behind its ``seq`` until its end-of-frame beat
 has been transferred.
 

@@ -403,8 +403,14 @@ most one a cycle. A walk passes down each lane's operation queue like an append,
 it emits every reference whose word reached the coverage unit's W stage before the
 walk did. A reference appended behind a walk belongs to a word that was at most 16
 words behind the slice's newest number when that walk started, so the next walk
-covers it. Words that cover no tile of the slice pass W during a walk, so the slice
-keeps taking words while it walks.
+covers it. W sends a word only while every lane's operation queue has space, also a
+word that covers no tile of the slice. A walk stays at the head of its lane's queue
+until it reaches its last bin, and further walks and appends queue behind it, so a
+walk that fills a queue holds every later word at W for up to one walk (256 bins at
+LANES = 2). Words then queue in the slice's input FIFO until it is full, and the
+broadcast, which sends only while every slice has a credit, stops the binner's
+input. The table's terms count cycles, and no word is accepted while the input is
+stopped, so a stopped input adds no term.
 
 ===========================================================  ===================
 Term                                                         Words, at most
