@@ -307,6 +307,78 @@ clock_tree_synthesis \
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# The tree builder hangs a register on a buffer of its tree up to 85 um away
+# where a tree's registers lie sparse (make-signoff-6: eight registers of the
+# column-2 tree, 80 to 85 um from their level-4 buffer, with 57 to 107 ps of
+# clock slew after routing). The touch-up then split each behind a buffer,
+# which made them the block's latest sinks, 45 ps after the rest of the top.
+# Such a register moves to the nearest buffer of the same tree and depth that
+# is at most half as far, so it keeps its tree's latency without the wire.
+set far_limit 40.0
+proc tree_leaf_drivers {root} {
+  set drivers {}
+  set nets [list [list $root 0]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets entry]
+    lassign $entry net depth
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master_name]} {
+        set drives_register 1
+      } elseif {[string match BUF* $master_name]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets [list $output [expr {$depth + 1}]]
+        }
+      }
+    }
+    if {$drives_register} {
+      lassign [[$net getFirstOutput] getAvgXY] found x y
+      lappend drivers [list $net $depth $x $y]
+    }
+  }
+  return $drivers
+}
+set moved_sinks 0
+foreach root [concat $register_nets $gated_nets [list $fabric_net]] {
+  set drivers [tree_leaf_drivers $root]
+  foreach driver $drivers {
+    lassign $driver net depth dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      if {$distance <= $far_limit} {
+        continue
+      }
+      set best      $net
+      set best_dist $distance
+      foreach other $drivers {
+        lassign $other other_net other_depth ox oy
+        set other_dist [expr {(abs($x - $ox) + abs($y - $oy)) / double($dbu)}]
+        if {$other_depth == $depth && $other_dist < $best_dist} {
+          set best      $other_net
+          set best_dist $other_dist
+        }
+      }
+      if {$best_dist <= $distance / 2} {
+        utl::info FLW 880 [format "%s moved from %s (%.1f um) to %s (%.1f um)" \
+          [[$iterm getInst] getName] [$net getName] $distance [$best getName] $best_dist]
+        $iterm disconnect
+        $iterm connect $best
+        incr moved_sinks
+      }
+    }
+  }
+}
+utl::info FLW 881 "$moved_sinks registers moved to a nearer buffer of their tree"
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

@@ -188,7 +188,15 @@ foreach point [sink_points $root_net] {
 # Ungated registers in groups sized like the gated ones
 set group_points [add_level $ungated 60 BUFx6f_ASAP7_75t_L group 50]
 
-# Leaves of at most 24 registers within 24 um, for clock slew at the registers
+# Leaves of at most 24 registers within 24 um, for clock slew at the registers.
+# A clock gate or group buffer drives at most two leaves. Its delay grows with
+# its load (ICGx4 at the slow corner, routed: 24 ps into one leaf, 45 ps into
+# eight), and a part of 60 registers spread over 50 um can split into eight
+# leaves of 1 to 15 registers. Leaves beyond two go to clones of the gate or
+# buffer, each at the centre of its leaves. On the placement of make-signoff-6
+# this took the estimated arrivals from 223.9-289.4 ps to 222.2-265.5 ps.
+set gate_leaf_limit 2
+set leaf_clone_count 0
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     set output [[$inst findITerm GCLK] getNet]
@@ -197,10 +205,62 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  foreach point [add_level [sink_points $output] 24 BUFx8_ASAP7_75t_L leaf 24] {
-    [lindex $point 0] connect $output
+  set leaf_points [add_level [sink_points $output] 24 BUFx8_ASAP7_75t_L leaf 24]
+  if {[llength $leaf_points] <= $gate_leaf_limit} {
+    foreach point $leaf_points {
+      [lindex $point 0] connect $output
+    }
+    continue
+  }
+  set index 0
+  foreach part [split_sinks $leaf_points $gate_leaf_limit] {
+    if {$index == 0} {
+      set clone $inst
+      set net   $output
+    } else {
+      set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_leaf$index"]
+      set net   [odb::dbNet_create $block "[$output getName]_leaf$index"]
+      $net setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      [$clone findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]] connect $net
+      incr leaf_clone_count
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $part {
+      [lindex $point 0] connect $net
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set master [$clone getMaster]
+    $clone setLocation [expr {$sum_x / [llength $part] - [$master getWidth] / 2}] \
+      [expr {$sum_y / [llength $part] - [$master getHeight] / 2}]
+    $clone setPlacementStatus PLACED
+    incr index
   }
 }
+utl::info FLW 776 "$leaf_clone_count clones of clock gates and group buffers added, so that none drives more than $gate_leaf_limit leaves"
+
+# The branches take every gate and group buffer at its final place, clones
+# included
+set gate_points {}
+foreach point [sink_points $root_net] {
+  if {[is_clock_gate [[lindex $point 0] getInst]]} {
+    lappend gate_points $point
+  }
+}
+set group_points {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_group_* [$inst getName]]} {
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    lappend group_points [list [$inst findITerm A] $x $y]
+  }
+}
+dict set level_count group [llength $group_points]
 
 # Memories
 # Each memory gets one strong buffer beside its clock pins, driven straight
