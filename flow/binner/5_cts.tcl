@@ -308,12 +308,11 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# The tree builder hangs a register on a buffer of its tree up to 85 um away
-# where a tree's registers lie sparse (make-signoff-6: eight registers of the
-# column-2 tree, 80 to 85 um from their level-4 buffer, with 57 to 107 ps of
-# clock slew after routing). The touch-up then split each behind a buffer,
-# which made them the block's latest sinks, 45 ps after the rest of the top.
-# Such a register moves to the nearest buffer of the same tree and depth that
+# Where a tree's registers lie sparse, the tree builder can hang a register on
+# a buffer of its tree 60 to 85 um away. After routing, such a wire breaks the
+# clock slew limit, and the touch-up splits it behind a buffer, which clocks
+# the register about 45 ps after the rest of its tree. A register over 40 um
+# from its buffer moves to the nearest buffer of the same tree and depth that
 # is at most half as far, so it keeps its tree's latency without the wire.
 set far_limit 40.0
 proc tree_leaf_drivers {root} {

@@ -12,7 +12,7 @@ CHECK_RTL      := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' rtl/binner.f 2>/dev/nu
 
 CHECK_TARGETS := check-flat check-clock check-cells-all check-area check-scan check-reset
 
-.PHONY: checks check-selftest $(CHECK_TARGETS)
+.PHONY: checks check-selftest check-clock-trace $(CHECK_TARGETS)
 
 # ---------------------------------------------------------------------------
 # All checks
@@ -63,6 +63,16 @@ check-clock: $(APPROVED_CELLS)
 	  $(CHECK_SESSION) clock_insertion $(CHECK_BUILD)/clock_insertion.txt \
 	  $(CHECK_BUILD)/clock/clock.log 3600 \
 	  $(CHECK_STA) flow/check/clock_tree.tcl
+
+# A diagnostic beside it, not one of the checks: every sink's arrival and the
+# chain of clock cells above the earliest and latest ones
+check-clock-trace: $(APPROVED_CELLS)
+	@mkdir -p $(CHECK_BUILD)/clock
+	@$(CHECK_FLAT_ENV) SIGNOFF_MODE=func CHECK_CORNER=SS \
+	  CHECK_TRACE_OUT=$(CHECK_BUILD)/clock/trace.txt \
+	  $(CHECK_STA) flow/check/clock_trace.tcl > $(CHECK_BUILD)/clock/trace.log 2>&1 || \
+	  { tail -n 5 $(CHECK_BUILD)/clock/trace.log; exit 1; }
+	@$(PYTHON) flow/check/clock_trace.py $(CHECK_BUILD)/clock/trace.txt | tee $(CHECK_BUILD)/clock/trace_report.txt
 
 # ---------------------------------------------------------------------------
 # Cell list on every netlist and database

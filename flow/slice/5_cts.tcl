@@ -190,11 +190,10 @@ set group_points [add_level $ungated 60 BUFx6f_ASAP7_75t_L group 50]
 
 # Leaves of at most 24 registers within 24 um, for clock slew at the registers.
 # A clock gate or group buffer drives at most two leaves. Its delay grows with
-# its load (ICGx4 at the slow corner, routed: 24 ps into one leaf, 45 ps into
-# eight), and a part of 60 registers spread over 50 um can split into eight
-# leaves of 1 to 15 registers. Leaves beyond two go to clones of the gate or
-# buffer, each at the centre of its leaves. On the placement of make-signoff-6
-# this took the estimated arrivals from 223.9-289.4 ps to 222.2-265.5 ps.
+# its load (ICGx4 at the slow corner, routed: about 24 ps into one leaf and
+# 45 ps into eight), and a part of 60 registers spread over 50 um can split
+# into eight leaves of 1 to 15 registers. Leaves beyond two go to clones of
+# the gate or buffer, each at the centre of its leaves.
 set gate_leaf_limit 2
 set leaf_clone_count 0
 foreach inst [$block getInsts] {

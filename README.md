@@ -107,6 +107,7 @@ steps that passed and failed.
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the project's checks (hours, outside CI): the top is planned to its first detailed route on the early views of the globally routed slice while the slice routes, and repaired, touched up and streamed on the slice's own views; with `SIGNOFF_RECORD=--record` both sign-off runs rewrite `runs/signoff.csv` with their figures, as a release run does |
 | `make slice-early-views`, `binner-plan SLICE_PLAN_VIEWS=build/binner_slice_early` | the two halves of that overlap: the globally routed slice's abstract and Liberty in `build/binner_slice_early`, and the top from its floorplan to its first detailed route on them |
 | `make checks`, `check-selftest` | the project's own checks (flat timing, clock insertion and skew, cell list, area, scan shift, scan-port structure, four-state reset), and each shown failing on a bad input |
+| `make check-clock-trace` | a diagnostic beside the clock check, not a check: every core clock sink's arrival in the flat sign-off timing, and the chain of clock cells (master, fan-out, input and output arrival) above the latest and earliest sinks of the block, the top and each slice, in `build/check/clock` |
 | `make views` | the hand-off views of both levels in `build/handoff`, found from each level's sign-off run, with the cell-list report on every netlist and routed database |
 | `make top-views` | the top's LEF and Liberty at SS, TT and FF, one session a corner |
 | `make binner-synth` | top synthesis with the slices as black boxes |
