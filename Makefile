@@ -91,11 +91,11 @@ SIGNOFF_STEPS  = slice-early-views slice-gds slice-views binner-plan signoff-sli
                  signoff-top $(CHECK_TARGETS)
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 # Cores for the slice's sign-off, which shares the machine with the top's
-# repair (12 threads), and for the top's, which runs alone. At 10 jobs the
-# top's sign-off left 10 GB of the machine's 47 free (top-so-8); at 14, with
-# the project checks beside it, the kernel killed it (top-so-7).
+# repair (12 threads), and for the top's, which runs alone. At 10 jobs, alone
+# on the machine's 47 GB, the kernel killed the top's sign-off for memory
+# (make-signoff-7); at 6 it left at least 12 GB free and took 61 minutes.
 SIGNOFF_JOBS      ?= 6
-SIGNOFF_TOP_JOBS  ?= 10
+SIGNOFF_TOP_JOBS  ?= 6
 # --record here rewrites runs/signoff.csv with the run's figures (a release
 # run: make signoff SIGNOFF_RECORD=--record); empty, the run compares them
 SIGNOFF_RECORD    ?=

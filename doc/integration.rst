@@ -139,28 +139,30 @@ Clock           Corner  Mean arrival   Port skew    Limit of skew
 
 The project's clock check measures the whole core clock tree flat at SS, slice
 registers and memories included. Its figures on the databases of run
-make-signoff-6 are given below, with two figures of that run's sign-off. Insertion and
-skew are both over their limits, so the 595 ps and 100 ps that the neighbours assume
-do not hold.
+make-signoff-7 are given below, with two figures of that run's sign-off. The skew
+is within its limit and the insertion is not, so the 595 ps that the neighbours
+assume does not hold.
 
 =====================================  ===================  ==========  ==========================
 Figure                                 Measured             Limit       Source
 =====================================  ===================  ==========  ==========================
-Insertion, core port to any sink       583.8 to 698.2 ps    595 ps      clock check
-Skew over all sinks                    114.4 ps             100 ps      clock check
-Slice clock pins                       378.8 to 390.1 ps                clock check
-Insertion inside a slice               285.1 to 286.0 ps    350 ps      clock check
-Skew inside a slice                    80.0 ps              80 ps       clock check
-Skew inside a slice, registers only    70.2 ps              80 ps       slice sign-off
-Clock slew of the top at TT            36.3 ps              60 ps       top sign-off
+Insertion, core port to any sink       590.2 to 670.7 ps    595 ps      clock check
+Skew over all sinks                    80.5 ps              100 ps      clock check
+Slice clock pins                       391.3 to 404.8 ps                clock check
+Insertion inside a slice               265.0 to 265.9 ps    350 ps      clock check
+Skew inside a slice                    66.6 ps              80 ps       clock check
+Skew inside a slice, registers only    55.8 ps              80 ps       slice sign-off
+Clock slew of the top at TT            39.7 ps              60 ps       top sign-off
 =====================================  ===================  ==========  ==========================
 
-The slice clock pins are 49 to 60 ps later than the trunk's 330 ps budget. On
-global routes the trunk reached them at 310.7 to 313.3 ps in run make-signoff-3; the
+The slice clock pins are 61 to 75 ps later than the trunk's 330 ps budget. On
+global routes the trunk reached them at 307.7 to 311.9 ps in run make-signoff-7; the
 routed trunk leaves M6 for M5 and M4 where the supply grid's via stacks stand,
 which takes two to three times its estimated wire delay. Four attempts are recorded in the project's run
 records; a neighbour that must match the block's insertion should take the
-measured figure, not the 595 ps.
+measured figure, not the 595 ps. The earliest sinks are the slices' memories,
+which are one clock cell shallower than the registers so that their inputs keep
+their hold time; the latest are slice registers.
 
 4. Resets
 =========

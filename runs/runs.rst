@@ -75,6 +75,11 @@ top-spacing-1     draft     repair      -4.6       -0.012    -22.1   0         0
 top-grt-7         c4bbe17   global      +11.7      0.0       +6.7    0         --     --               `make_signoff_4.rst`_
 make-signoff-5    2fe92a0   sign-off    +19.2      0.0       +10.0   0         12     FAIL: routing    `make_signoff_5.rst`_
 make-signoff-6    e75479a*  sign-off    +47.1      0.0       +10.0   0         0      OPEN: mutants    `make_signoff_6.rst`_
+clock-trace-6     25358cc   sign-off    --         --        --      --        --     trace            `make_signoff_7.rst`_
+ms4-cts           e0f1b73   clock tree  --         --        --      --        --     tree only        `make_signoff_7.rst`_
+slice-tree-1      draft     clock tree  --         --        --      --        --     5 variants       `make_signoff_7.rst`_
+make-signoff-7    362aefc   sign-off    +44.6      0.0       +10.0   0         0      OPEN: mutants    `make_signoff_7.rst`_
+clock-trace-7     25358cc   sign-off    --         --        --      --        --     trace            `make_signoff_7.rst`_
 ================  ========  ==========  =========  ========  ======  ========  =====  ===============  ==========================
 
 .. _slice_place_1.rst: slice_place_1.rst
@@ -115,4 +120,5 @@ make-signoff-6    e75479a*  sign-off    +47.1      0.0       +10.0   0         0
 .. _make_signoff_4.rst: make_signoff_4.rst
 .. _make_signoff_5.rst: make_signoff_5.rst
 .. _make_signoff_6.rst: make_signoff_6.rst
+.. _make_signoff_7.rst: make_signoff_7.rst
 .. _slice_util_1.rst: slice_util_1.rst

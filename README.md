@@ -15,38 +15,38 @@ eight times. The top (`binner`) holds the eight slices and a central spine with
 the broadcast, flush merge, release minimum and AHB registers. The core clock
 runs at 800 MHz and the fabric clock at 400 MHz, asynchronous to it.
 
-![Routed top, run make-signoff-6](runs/make_signoff_6_top.png)
+![Routed top, run make-signoff-7](runs/make_signoff_7_top.png)
 
 ## Status
 
 The design is **not signed off**. The latest build of main is run
-make-signoff-6, one `make signoff` in a clean clone of commit e75479a with an
-empty build folder, which rebuilt both levels after three RTL mends (off-screen
-bounding boxes, the release-span walk's re-arm, the status snapshot across a
-core reset) and the restored `scan_en` timing and utilization checks. The
-top's sign-off and the project checks were then run again on the same
-databases with the constraints and bench of commit a26c615, whose later
-commits change no layout input (runs/make_signoff_6.rst). Release 1.0 (commit
+make-signoff-7, one `make signoff` in a clean clone of commit 362aefc with an
+empty build folder, which rebuilt both levels with the clock trees mended at
+both levels: no clock gate or group buffer of the slice drives more than two
+leaves, and the top moves registers that the tree builder hung far from their
+buffer. The top's sign-off ran out of memory at 10 jobs and was run again on
+the same databases at 6 (runs/make_signoff_7.rst). Later commits change
+comments, documents, run records, a diagnostic and the top sign-off's job
+count only. Release 1.0 (commit
 3477e7e, run make-signoff-3) stays the hand-off.
 
 - The slice (`binner_slice`) is signed off: **SIGNOFF PASS** in the func and shift
-  modes, 28 groups, with setup +9.8 ps at SS, hold +4.7 ps at FF, `scan_en`
-  timed in the shift mode (+8.2 ns at the 10 ns shift period), clock slew
-  31.2 ps at TT, static IR drop 0.29% and no DRC marker.
-- The slice's placement input is 52.85% of the core against 53%, after the
-  floorplan drops 158 cells that drive nothing and shares the macros' tie
-  cells; CI's floorplan check now holds that figure to 53%.
+  modes, 28 groups, with setup +3.1 ps at SS (an input port path), hold
+  +9.4 ps at FF, `scan_en` timed in the shift mode (+8.2 ns at the 10 ns shift
+  period), clock slew 31.8 ps at TT, static IR drop 0.29% and no DRC marker.
+- The slice's placement input is 52.85% of the core against 53%; CI's
+  floorplan check holds that figure to 53%.
 - The top (`binner`) gives **SIGNOFF OPEN**: 28 groups pass, among them slack
-  (setup +47.1 ps at SS, hold +10.0 ps at FF, both modes, `scan_en` timed in
-  shift), routing (no marker, short or open), DRC, LVS, IR drop (1.84%),
+  (setup +44.6 ps at SS, hold +10.0 ps at FF, both modes, `scan_en` timed in
+  shift), routing (no marker, short or open), DRC, LVS, IR drop (1.85%),
   equivalence and the gate-level bench. Only the mutant score is open, 25 of
-  30 caught against 26, with the same five survivors as before. The routing
-  markers of make-signoff-4 and -5 beside the trunk's delay nets did not
-  appear in this build; their cause was not found.
-- Clock insertion fails: 698.2 ps from the core port against 595 ps, and the
-  overall skew is now over its limit, 114.4 ps against 100 ps. The routed trunk
-  leaves M6 under the supply grid's via stacks, so the slice clock pins come at
-  379 to 390 ps against the trunk's 330 ps budget.
+  30 caught against 26, with the same five survivors as before.
+- Clock skew passes the project's clock check: 80.5 ps against 100 ps, 66.6 ps
+  inside a slice over its registers and memories (55.8 ps over its registers
+  alone in the slice's sign-off). Clock insertion still fails: 670.7 ps from
+  the core port against 595 ps. The routed trunk leaves M6 under the supply
+  grid's via stacks, so the slice clock pins come at 391 to 405 ps against the
+  trunk's 330 ps budget.
 - Flat timing in both modes, the cell list, area, scan shift and scan ports,
   and the four-state reset check pass.
 - The release-span walk bound of the interface holds for a walking slice alone
@@ -65,26 +65,26 @@ the runs). Slack is at the SS corner (0.63 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.25 ns | setup +9.8 ps at SS, hold +4.7 ps at FF (sign-off, both modes) | make-signoff-6, e75479a |
-| Core clock, top | 1.25 ns | setup +47.1 ps at SS, hold +10.0 ps at FF (sign-off, both modes) | make-signoff-6, e75479a (constraints of a26c615) |
-| Fabric clock | 2.5 ns | setup and hold met at every corner | make-signoff-6, e75479a |
-| Slice cells | 26,000 planned, 52,000 ceiling | 39,521 synthesized, 41,274 placed (LANES = 2) | make-signoff-6, e75479a |
-| Top cells | 12,000 planned | 23,828 synthesized, slices as black boxes (sign-off's size check passed) | make-signoff-6, e75479a |
+| Core clock, slice | 1.25 ns | setup +3.1 ps at SS, hold +9.4 ps at FF (sign-off, both modes) | make-signoff-7, 362aefc |
+| Core clock, top | 1.25 ns | setup +44.6 ps at SS, hold +10.0 ps at FF (sign-off, both modes) | make-signoff-7, 362aefc |
+| Fabric clock | 2.5 ns | setup and hold met at every corner | make-signoff-7, 362aefc |
+| Slice cells | 26,000 planned, 52,000 ceiling | 39,521 synthesized, 41,741 placed (LANES = 2) | make-signoff-7, 362aefc |
+| Top cells | 12,000 planned | 23,828 synthesized, slices as black boxes (sign-off's size check passed) | make-signoff-7, 362aefc |
 | SRAMs | 112 | 14 per slice, 112 in all | RTL |
-| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | make-signoff-6, e75479a |
-| Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | make-signoff-6, e75479a |
-| Slice utilization | 53% of the core at placement | 52.85% (placement input), 54.14% routed | check-area in make-signoff-6, e75479a |
-| SLVT share per level | at most 35% | slice 17.5%, top 4.1% of cells | check-area in make-signoff-6, e75479a |
-| `prim_rate_pct` | at least 95 | 100 | make-signoff-6, e75479a |
-| `append_rate_pct` | at least 95 | 100 | make-signoff-6, e75479a |
-| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | make-signoff-6, e75479a |
-| `flush_latency_cycles` | at most 17 | 9 | make-signoff-6, e75479a |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 (open) and 16 of 20 | make-signoff-6 (top bench of a26c615) |
-| Coverage | 90% of lines and branches | slice 99.8% of lines, 99.7% of branches; top 99.5% and 99.6% | make-signoff-6 |
-| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 698.2 ps from the core port (open after four attempts; best 673.2 ps in make-signoff-3), 286.0 ps inside the slice; slice clock pins at 378.8 to 390.1 ps | check-clock in make-signoff-6, e75479a |
-| Clock skew | 100 ps overall, 60 ps in a slice | 114.4 ps overall (open); 80.0 ps over the slice's registers and memories in check-clock (open against 60), 70.2 ps over its registers in the slice's sign-off | check-clock and slice sign-off in make-signoff-6, e75479a |
-| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.29% (1.84 mV); top 1.84% (11.6 mV) | make-signoff-6, e75479a |
-| Channels between slices | at most 12 um | 10.84 um | check-area in make-signoff-6, e75479a |
+| Slice outline | 26,221 um2 at most | 175.9 x 149.0 um = 26,221 um2 | make-signoff-7, 362aefc |
+| Top outline | 253,000 um2 at most | 738.3 x 340.7 um = 251,583 um2 | make-signoff-7, 362aefc |
+| Slice utilization | 53% of the core at placement | 52.85% (placement input), 54.44% routed | check-area in make-signoff-7, 362aefc |
+| SLVT share per level | at most 35% | slice 17.6%, top 4.4% of cells | check-area in make-signoff-7, 362aefc |
+| `prim_rate_pct` | at least 95 | 100 | make-signoff-7, 362aefc |
+| `append_rate_pct` | at least 95 | 100 | make-signoff-7, 362aefc |
+| `flush_rate_pct` | at least 95 | 98.2, the lower of two drains | make-signoff-7, 362aefc |
+| `flush_latency_cycles` | at most 17 | 9 | make-signoff-7, 362aefc |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 26 of 30 and 19 of 20; top 25 of 30 (open) and 16 of 20 | make-signoff-7, 362aefc |
+| Coverage | 90% of lines and branches | slice 99.8% of lines, 99.7% of branches; top 99.5% and 99.6% | make-signoff-7, 362aefc |
+| Clock insertion | 595 ps from the core port (trunk 330 ps, slice 255 ps) | 670.7 ps from the core port (open; best so far), 265.9 ps inside the slice; slice clock pins at 391.3 to 404.8 ps | check-clock in make-signoff-7, 362aefc |
+| Clock skew | 100 ps overall, 60 ps in a slice | 80.5 ps overall; 66.6 ps over the slice's registers and memories in check-clock (open against 60), 55.8 ps over its registers in the slice's sign-off | check-clock and slice sign-off in make-signoff-7, 362aefc |
+| Static IR drop | 2.5% (0.6% slice, 1.9% top) | slice 0.29% (1.84 mV); top 1.85% (11.7 mV) | make-signoff-7, 362aefc |
+| Channels between slices | at most 12 um | 10.84 um | check-area in make-signoff-7, 362aefc |
 
 ## Running
 
@@ -148,15 +148,15 @@ for `make model`.
 Release 1.0 is commit 3477e7e: the design, flow and checks of commit 28b71e6,
 which run make-signoff-3 built from a clean clone, with that run's figures
 recorded in that commit's `runs/signoff.csv` (main's now holds those of
-make-signoff-6). It is not signed off: the slice passes
+make-signoff-7). It is not signed off: the slice passes
 `signoff run`, the top gives SIGNOFF OPEN on the mutant score (top-so-9), and
 the project's clock-insertion and utilization checks fail, each listed in
 `signoff/pending` with its best figure, cause and attempts. `signoff run
 --release` was not run, since the top is not signed off. Main has met the
 utilization target since commit e0f1b73 (make-signoff-4), but that build's top
-fails its routing group, so no release was made from it. make-signoff-6's top
+fails its routing group, so no release was made from it. make-signoff-7's top
 gives SIGNOFF OPEN on the mutant score, as release 1.0 did, and its clock check
-fails on insertion and skew; no release was cut from it.
+fails on insertion only; no release was cut from it.
 
 The release contains, for each level, the hand-off views that `make views`
 writes into `build/handoff` from the databases of make-signoff-3 and the
@@ -169,4 +169,5 @@ describe the block to the chip team with the figures of the same runs.
 
 The release run needs the machine to itself (15 cores, 47 GB): beside CI's
 function checks a build ran out of memory (make-signoff-1), and the top's
-sign-off runs at 10 jobs.
+sign-off runs at 6 jobs, since at 10 it ran out of memory alone
+(make-signoff-7).
