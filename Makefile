@@ -53,8 +53,14 @@ test: model-test cells-selftest function
 model-test:
 	$(PYTHON) -m pytest -q model
 
+# The mutant step's equivalence proofs take up to 3.7 GB each; at the default
+# job count, beside CI's flow steps, the kernel killed them for memory on the
+# machine's 47 GB, so the function step runs at 8 jobs.
+FUNCTION_JOBS ?= 8
+
 function:
-	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
+	$(SIGNOFF) run signoff/binner.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/ci/function
 
 # -----------------------------------------------------------------------------
 # Cell list and early sign-off
