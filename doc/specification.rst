@@ -1147,7 +1147,9 @@ cap_limits         CAP at 1 and 1023, CAP written below live counts, and a bin
                    one short of CAP behind a blocked east port while the lane
                    takes other appends, and boxes that start off the screen (first
                    column 80 or 125 to 127, first row 50 or 125 to 127), which
-                   append nothing
+                   append nothing, and boxes whose last row lies past the screen
+                   at row 64, 81 or 111 (field top bit set, low six bits at most
+                   49), which append only their tiles up to row 49
 =================  ================================================================
 
 The slice's own mutants check must catch 26 of 30 mutants over all modules and 14 of

@@ -2317,6 +2317,13 @@ module binner_tb;
     send_shape(pixel_box(288, 415, 4064, 4095));
     send_shape(pixel_box(2500, 4095, 1500, 4095));
     send_shape(pixel_box(4064, 4095, 0, 4095));
+
+    // Boxes whose last row is 64 to 111: the row field's top bit is set and its low six bits are
+    // at most 49, so the top bit alone shows that the box passes the screen's last row (rows 112
+    // and 113 give the same last local row in both slice rows as row 49 does)
+    send_shape(pixel_box(256, 511, 0, 2048));
+    send_shape(pixel_box(2400, 2559, 1400, 2600));
+    send_shape(pixel_box(640, 767, 1280, 3583));
     send_rect(0, 0, 3, 1);
     send_frame_end();
     wait_drained(20);
